@@ -2,7 +2,7 @@ Lucuma-HHD interface
 ====================
 
 Lucuma-HHD takes one flow key per cycle from its pipeline, counts it in a
-universal sketch of ``LEVELS`` levels (8 in this release) and keeps the 16
+universal sketch of ``LEVELS`` levels (6 in this release) and keeps the 16
 heaviest flows of every level. At the end of each epoch it sends every level's
 16 entries to the telemetry collector over a valid/ready export. A register
 port on its own clock sets the seeds and the epoch length and reads the
@@ -62,14 +62,14 @@ offset ``o`` of ``w`` bits, and its output bit ``i`` is::
 Function          Number ``f``        w     Use of the output bits
 ================  ==================  ====  ======================================
 row 0, 1, 2       0, 1, 2             8     bits 6:0 column ``col[r]``, bit 7 sign ``sgn[r]``
-sampling          3                   7     sampling bits 1 to 7 are bits 0 to 6
+sampling          3                   L-1   sampling bit ``i+1`` is output bit ``i``
 fingerprint       4                   16    fingerprint ``fp``
 ================  ==================  ====  ======================================
 
 The depth ``d`` is the number of leading sampling bits that are 1, starting
 with bit 0 of the sampling function, so ``d`` lies in 0 to ``LEVELS-1`` and the
-digest belongs to levels 0 to ``d``. With ``LEVELS`` below 8 only the low
-``LEVELS-1`` bits of the sampling function are used.
+digest belongs to levels 0 to ``d``. The sampling function has ``L-1`` output
+bits, where ``L`` is ``LEVELS`` (5 bits in this release).
 
 Each row ``r`` holds 128 columns of ``LEVELS`` signed 32-bit counters
 ``C[r][c][j]``. A digest adds ``-1`` when ``sgn[r]`` is 1 and ``+1`` otherwise to
@@ -152,8 +152,7 @@ whether digests arrive or not and whether the enable bit is set or not, so a
 digest belongs to exactly one epoch, decided by its pin cycle.
 
 The epoch length and the seeds are written into a staging copy and take
-effect at an epoch start after a commit (see Registers). Before epoch 0 has
-started, a commit takes effect within four cycles of the core performing it.
+effect at an epoch start after a commit (see Registers).
 
 The key store has two halves. The first epoch writes half 0. At each epoch
 end the next epoch writes the other half, unless the epoch end is an overrun,
@@ -181,7 +180,7 @@ once ``export_valid`` is high, the beat stays unchanged until it is taken. The
 collector may hold ``export_ready`` low for any number of cycles. Nothing is
 lost by a stall, but a long stall can cause overruns.
 
-An export is ``1 + 32 * LEVELS`` beats (257 at 8 levels): a header, then for
+An export is ``1 + 32 * LEVELS`` beats (193 at 6 levels): a header, then for
 each level from 0 upward and each slot from 0 to 15 an entry of two beats.
 
 Header beat:
@@ -261,16 +260,17 @@ Address   Name             Acc   Contents
 ========  ===============  ====  ==================================================
 
 Seed bits above ``102 + w`` and offset bits above ``w - 1`` read as zero. The
-epoch length is held between a floor of ``4 * (1 + 32 * LEVELS)`` cycles (1,028 at
-8 levels), four times an export's length, and a cap of ``2^31 - 1``. A write below
+epoch length is held between a floor of ``4 * (1 + 32 * LEVELS)`` cycles (772 at
+6 levels), four times an export's length, and a cap of ``2^31 - 1``. A write below
 the floor stores the floor. After a core reset the staging and active lengths
 are 1,048,576 cycles, and all seeds and offsets are zero.
 
-A write of COMMIT with bit 0 set marks the staging copy as pending. The whole
-staging copy, epoch length and all seeds, becomes active at the next epoch
-start that comes at least four ``clk`` cycles after the core has performed the
-write, or before epoch 0 within four cycles of it, and the pending bit then
-clears. While a commit is pending, writes to
+A write of COMMIT with bit 0 set marks the staging copy as pending. Say the
+core performs the write in cycle ``w``. The whole staging copy, epoch length
+and all seeds, becomes active at the first epoch start in cycle ``w + 4`` or
+later, and the pending bit then clears. Before epoch 0 has started, the copy
+becomes active in cycle ``w + 4`` itself, unless epoch 0 starts before that,
+in which case it waits for the start of epoch 1. While a commit is pending, writes to
 EPOCH_LENGTH and SEED are ignored, so an epoch never runs on a mix of two
 seed sets. The host polls COMMIT until it reads 0 before writing the next set.
 

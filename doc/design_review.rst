@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, each working concrete cases through it. A second
+reading of the plan added the cases marked R2. Every finding changed the plan
+as shown, and no requirement was eased. The last column names the testbench
+run (``+test=NAME``) or the flow run that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - At an epoch switch, row writes of the last old digest land after the
+       valid vector is cleared, or forwarding by column alone hands the first
+       new digest the old count.
+     - high
+     - Every slot carries its epoch bit, the valid vector clears when the
+       token enters R1, old-epoch writes leave their bit clear, and forwarding
+       matches column and epoch bit.
+     - ``same_column``
+   * - DR-2
+     - The export reads a slot before the epoch's last key write is queued,
+       and pairs an old key with a new estimate without a lost flag.
+     - high
+     - The export waits until the token has passed the enqueue stage and no
+       write of its half is queued. Lost marks live in the key store.
+     - ``epoch_edge``
+   * - DR-3
+     - The tracker loop with its 32-bit compares and 16-way minimum does not
+       fit 735 ps at SS, and all-SLVT would break the 25% share.
+     - high
+     - Compares move to stage 10, against every entry and the write ahead.
+       The stage-11 loop only selects, decides and writes, with the order of
+       the entries kept incrementally.
+     - ``same_key``; placed timing
+   * - DR-4
+     - A registered ``export_ready`` repeats or drops a beat.
+     - medium
+     - ``export_ready`` drives the load enable of the 129 export output flops,
+       which sit at the pins, with a skid slice behind them.
+     - ``stalls``; port timing at sign-off
+   * - DR-5
+     - Keys dropped by a full queue at an epoch start never come back, and a
+       queue of 4 drops 8 of 16 level-0 inserts.
+     - medium
+     - A match on a slot with its lost mark set queues the key again. Queue
+       depths are 12, 6, 4 and 2 from level 0 down.
+     - ``lost_keys``
+   * - DR-6
+     - Latency counted from the input register leaves four spare cycles, not
+       two, against the bound of 15.
+     - medium
+     - Latency counts from the cycle the digest is at the pins, 13 cycles.
+     - ``workload`` (``FIGURE update_latency_cycles``)
+   * - DR-7
+     - A multi-word reseed or a length write in traffic gives digests a seed
+       set that is neither old nor new, or an epoch that runs to the wrap.
+     - medium
+     - Seeds and length go to a staging copy that becomes active at an epoch
+       start after a commit. The Toeplitz hash keeps the copy to about 600 flops.
+     - ``reseed``
+   * - DR-8
+     - A short core reset in mid-handshake tears a register read or performs
+       a write twice.
+     - medium
+     - The core-side handshake and read hold run on the configuration reset
+       brought into ``clk``. The core reset only holds off service.
+     - ``core_reset``, ``cfg_reset``
+   * - DR-9
+     - The outline sized before the scan swap reads 72% utilization, not 63%.
+     - medium
+     - The outline is computed from the scan-swapped synthesized area. Room for
+       macro-input hold buffers is kept in the channels.
+     - floorplan check at placement
+   * - DR-10
+     - The two key-store macros stacked at the east edge do not fit below the
+       macro band.
+     - medium
+     - The macros sit side by side as a mirrored pair at the east end of the
+       export pins.
+     - floorplan picture and check
+   * - DR-11
+     - The counter macros' clock pins break the 60 ps slew limit and land on
+       an early macro tree.
+     - medium
+     - Each macro gets its own leaf buffer on the register tree at the depth
+       of its lane's flops.
+     - first routed sign-off run
+   * - R2-1
+     - An older queued write clears the lost mark that a newer dropped write
+       set, so a wrong key is exported as good.
+     - high
+     - A mark is cleared when a write for its address is accepted into the
+       queue, not when it reaches the key store.
+     - ``lost_keys``
+   * - R2-2
+     - The first digest of an epoch matches the last old-epoch entry through
+       the compare with the write ahead.
+     - high
+     - The token digest sees an empty tracker, and compares against entries
+       of the old epoch are ignored by the digests behind it.
+     - ``same_key``, ``epoch_edge``
+   * - R2-3
+     - Trackers and key store decide an overrun in different cycles and pair
+       one epoch's keys with another's estimates.
+     - medium
+     - The overrun is decided once, at the input stage, and travels with the
+       token to the trackers and the key store.
+     - ``overrun``
+   * - R2-4
+     - Writing the next seed set while a commit is pending runs an epoch on
+       two seed sets.
+     - medium
+     - Writes to the staging copy are ignored while a commit is pending, and
+       the pending bit is readable.
+     - ``reseed``
