@@ -89,6 +89,10 @@ if {[info exists ::env(IN_DB)] && $::env(IN_DB) ne ""} {
   link_design $design_top
 }
 read_sdc $::env(SDC_FUNC)
+# The functional SDC holds scan_en at 0, as sign-off's functional mode does.
+# The layout frees it so that the shift paths are buffered and repaired for
+# hold along with the rest.
+unset_case_analysis [get_ports scan_en]
 set sdc_shift [expr {[info exists ::env(SDC_SHIFT)] ? $::env(SDC_SHIFT) : ""}]
 set_dont_use $dont_use_cells
 
