@@ -43,7 +43,7 @@ run (``+test=NAME``) or the flow run that covers the case.
    * - DR-4
      - A registered ``export_ready`` repeats or drops a beat.
      - medium
-     - ``export_ready`` drives the load enable of the 129 export output flops,
+     - ``export_ready`` drives the load enable of the export output flops,
        which sit at the pins, with a skid slice behind them.
      - ``stalls``; port timing at sign-off
    * - DR-5

@@ -62,14 +62,14 @@ offset ``o`` of ``w`` bits, and its output bit ``i`` is::
 Function          Number ``f``        w     Use of the output bits
 ================  ==================  ====  ======================================
 row 0, 1, 2       0, 1, 2             8     bits 6:0 column ``col[r]``, bit 7 sign ``sgn[r]``
-sampling          3                   L-1   sampling bit ``i+1`` is output bit ``i``
+sampling          3                   *     sampling bit ``i+1`` is output bit ``i``
 fingerprint       4                   16    fingerprint ``fp``
 ================  ==================  ====  ======================================
 
 The depth ``d`` is the number of leading sampling bits that are 1, starting
 with bit 0 of the sampling function, so ``d`` lies in 0 to ``LEVELS-1`` and the
-digest belongs to levels 0 to ``d``. The sampling function has ``L-1`` output
-bits, where ``L`` is ``LEVELS`` (5 bits in this release).
+digest belongs to levels 0 to ``d``. The sampling function (marked \*) has
+``LEVELS-1`` output bits, 5 in this release.
 
 Each row ``r`` holds 128 columns of ``LEVELS`` signed 32-bit counters
 ``C[r][c][j]``. A digest adds ``-1`` when ``sgn[r]`` is 1 and ``+1`` otherwise to
@@ -141,6 +141,8 @@ the interface. Cycle ``t`` below is counted at the pins.
   queues taking turns round-robin from level 0 upward, starting after the
   level that was served last (level 0 first after reset). A write offered at
   the end of a cycle can be served from the next cycle on.
+- In a cycle in which no queue holds a write, the export may use the port
+  too. This changes only how fast the export runs.
 
 Epochs
 ------
@@ -248,8 +250,8 @@ Address   Name             Acc   Contents
 0x003     EPOCH_ACTIVE     RO    active epoch length
 0x004     PARAMS           RO    bits 7:0 ``LEVELS``
 0x010+    SEED             RW    staging seeds and offsets, 8 words a function:
-                                 address ``0x010 + 8*f + w``, with ``w`` 0 to 3 for
-                                 seed bits ``32w+31`` to ``32w`` and ``w`` = 4 for the offset
+                                 address ``0x010 + 8*f + n``, with ``n`` 0 to 3 for
+                                 seed bits ``32n+31`` to ``32n`` and ``n`` = 4 for the offset
 0x080     DIGESTS          RO    digests taken
 0x081     EPOCHS           RO    epochs ended
 0x082     EXPORTS          RO    exports whose last beat was taken

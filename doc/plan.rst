@@ -1,22 +1,26 @@
 Lucuma-HHD design plan
 ======================
 
-Lucuma-HHD is the heavy-hitter summarizer of one 1.6 Tb/s switch pipeline. It
-takes one 104-bit flow key per cycle at 1.36 GHz, counts it in a universal
-sketch of three count-sketch rows and ``LEVELS`` nested levels, and keeps each
-level's 16 heaviest flows in a tracker. At each epoch end the trackers and
-their keys go out on a 128-bit export. The block is flat, one level with top
-module ``lucuma_hhd``, on ASAP7 with 24 two-port 64x64 counter macros and two
-single-port 256x64 key-store macros. What is seen at the ports is specified in
-the interface document. This plan is the specification of how it is built.
+Lucuma-HHD summarizes the flows of one 1.6 Tb/s switch pipeline. It takes one
+104-bit flow key per cycle at 1.36 GHz, counts it in a universal sketch of
+three count-sketch rows and ``LEVELS`` nested levels, and keeps the 16 heaviest
+flows of every level in a tracker. At each epoch end the trackers and their
+keys go out on a 128-bit valid/ready export. The block is flat (top module
+``lucuma_hhd``) on ASAP7. This release has ``LEVELS`` = 6, with 18 two-port
+64x64 counter macros and two single-port 256x64 key-store macros.
+
+Everything seen at the ports and registers is specified in the interface
+specification. This plan covers how the block is built, placed and clocked,
+and where its sizes and margins come from.
 
 Units and pipeline
 ------------------
 
 We number the pipeline stages by the cycle in which a digest sits in the
-stage's register, so a digest at the pins in cycle -1 is in stage 0 in cycle 0.
-Every stage moves every cycle and nothing stalls. Each stage carries a slot
-whether or not it holds a digest, and every slot carries its metadata:
+stage's register, so a digest at the pins in cycle -1 is in stage 0 in cycle 0
+and in the register ``s7_word`` in cycle 7. Every stage moves every cycle and
+nothing stalls. Each stage carries a slot whether or not it holds a digest, and
+every slot carries its metadata:
 
 =============  =====  =============================================================
 Field          Width  Meaning
@@ -25,114 +29,1042 @@ Field          Width  Meaning
 ``tag``        4      free-running cycle count mod 16 when the slot was in stage 0
 ``epoch``      1      epoch parity, flips at every epoch end
 ``token``      1      first slot of an epoch after the first epoch
-``overrun``    1      with ``token``: the epoch that just ended is an overrun
+``overrun``    1      with ``token``, the epoch that just ended is an overrun
 ``half``       1      key-store half that this slot's epoch writes
 =============  =====  =============================================================
 
-=======  ================  ================================================================
-Stage    Unit              Work in this cycle
-=======  ================  ================================================================
-0        ``hhd_ingress``   digest and metadata in the input register at the south pins;
-                           key written to key-window slot ``tag`` at the end of the cycle;
-                           first AND-XOR stage of the hash
-1        ``hhd_hash``      second AND-XOR stage, offsets, depth
-2        ``hhd_hash``      hash results travel north
-3        ``hhd_row``       transport register at the row units
-4        ``hhd_row`` R0    read address to both banks of every lane
-5        ``hhd_row`` R1    read data, bank mux, forwarding, valid vector
-6        ``hhd_row`` R2    one-cycle update loop; new word to the write register
-7        ``hhd_estimator`` suffix sums, first half
-8        ``hhd_estimator`` suffix sums, second half, signs applied
-9        ``hhd_estimator`` signed median of three, registered in each tracker
-10       ``hhd_tracker``   compare with every entry and with the write ahead
-11       ``hhd_tracker``   one-cycle loop: decide and write
-12       ``hhd_keystore``  tracker shows the update; key picked by tag and queued
-=======  ================  ================================================================
+=======  =================  ===============================================================
+Stage    Unit               Work in this cycle
+=======  =================  ===============================================================
+0        ``hhd_ingress``    digest, tag and epoch metadata in the input register at the
+                            south pins
+0        ``hhd_hash``       four partial parities per hash bit, offset folded in
+0        ``hhd_keystore``   key written to key-window slot ``tag`` at the end of the cycle
+1        ``hhd_hash``       parities joined, depth counted from the sampling bits
+2        ``hhd_hash``       results leave the stage-2 register and travel north
+3        ``hhd_row``        transport register at the row units
+4        ``hhd_row`` R0     read enable and address on both banks of every lane, column
+                            valid bit looked up, forwarding compares made
+5        ``hhd_row`` R1     read data, bank mux, valid mask and forwarding in one AND-OR,
+                            loop select into the R2 register
+6        ``hhd_row`` R2     one-cycle update loop that adds the sign at the digest's depth
+7        ``hhd_row``        word on the macro write port and to the estimator
+7        ``hhd_estimator``  per-row sums over the upper and the lower half of the levels
+8        ``hhd_estimator``  suffix sums, sign applied
+9        ``hhd_estimator``  signed median of the three rows, registered in each tracker
+10       ``hhd_tracker``    compare with every entry and with the entry the digest ahead
+                            is writing
+11       ``hhd_tracker``    one-cycle loop that selects the compares that hold, decides
+                            match, fill or replace, and writes
+12       ``hhd_keystore``   tracker shows the update, and inserts and lost-mark matches
+                            offer the key from the window to the level queues
+=======  =================  ===============================================================
+
+The slot metadata reach the later units through plain delay lines
+(``hhd_delay``) from the stage-2 register: depth, signs and valid for 5 stages
+to the estimator, fingerprint, epoch, overrun and token for 7 stages to the
+trackers, and tag, half, overrun, token and valid for 10 stages to the key
+store.
+
+Rows
+~~~~
+
+A row word holds the six 32-bit counters of one column. Each digest reads its
+column in R0, and R1 forms the word from the macro data and from writes that
+the read cannot see yet. Those are the writes of the three digests ahead. The
+one directly ahead is still in the update loop and is taken through the loop
+select. The other two come from the write register (``s7_word``) and from the
+word landing on the macro in this cycle (``s8_word``). The compares are made a
+stage early and registered, so R1 only has the AND-OR. Forwarding matches on
+column and epoch bit together (the design review, DR-1).
+
+The epoch clear is lazy. A 128-bit valid vector per row is cleared when the
+token enters R1, a write of the current epoch sets its column's bit, and a
+column whose bit is clear reads as zero. An old-epoch write that lands after
+the clear still writes the macro but leaves the bit clear. The R0 lookup of the
+valid bit also takes the set and the clear that land on the same edge.
+
+The R2 adder adds only +1 or -1, so every bit of the counter at the digest's
+depth flips when all bits below it are ones (or zeros, going down). The adder is
+one AND tree per bit, enabled by a registered per-level flag.
+
+Trackers
+~~~~~~~~
+
+Each tracker keeps its 16 entries (valid, fingerprint, estimate) and their order
+as the upper triangle of a pairwise matrix (``below[a][b]`` for a < b). In stage
+10 it compares the digest's fingerprint and estimate with every entry as it
+stands and with the digest one cycle ahead. In stage 11 each entry takes the
+compare with the digest ahead if it was written at the last edge, and its own
+stored compare otherwise. The minimum entry is then an AND of registered order
+bits, and the lowest empty entry is the edge of the valid bits, which fill from
+slot 0 and clear together. No 32-bit compare sits in the loop (DR-3).
+
+A token in stage 11 copies the entries into a shadow through a clock gate,
+unless it carries ``overrun``, and clears the entries. The token's own digest
+sees an empty tracker, and compares made against the old entries are dropped.
+
+Key store and export
+~~~~~~~~~~~~~~~~~~~~
+
+The key window holds the last 16 keys by tag, each slot behind its own clock
+gate. In stage 12 the slot to read was decoded a cycle earlier from
+``tag_now - 11``, so ``s12_tag`` stays off the path into the queues. Each level
+has a shift queue (``hhd_write_queue``) with a clock gate per entry. The key-store
+port serves the queues round-robin, and gives the export the first cycle of its
+run and every fourth cycle after it. The export also takes any cycle in which
+no queue holds a write. Lost marks are an array ``[2][LEVELS][16]`` in the key
+store.
+
+The export (``hhd_export``) starts once its token has passed stage 12 and no
+write of its half is queued. It reads up to four entries ahead of the beats,
+assembles a header and two beats an entry, and passes them through a two-beat
+skid slice that sees only a registered ready. The output register behind it is
+loaded by ``export_ready`` itself (DR-4).
+
+Registers
+~~~~~~~~~
+
+The register port is registered on ``cfg_clk``. The request crosses into
+``clk`` through ``hhd_sync``, the core performs the access once on the held
+address and data, and the acknowledge crosses back the same way. The core keeps
+the read data in ``read_hold`` from the access until the request falls. The
+request synchronizer, the acknowledge and the hold are reset by the
+configuration reset brought into ``clk``, and the core reset only holds off the
+access (DR-8). Seeds and epoch length go to a staging copy, and ``commit_apply``
+from the input stage loads the active copy. Every staging word and the active
+copy have their own clock gate, and reset opens the gates so that the reset
+values load.
 
 Module interfaces
 ~~~~~~~~~~~~~~~~~
 
-All modules use ``clk`` and a synchronous active-high ``reset`` from the core
+All modules run on ``clk`` with the synchronous active-high ``reset`` of the core
 reset synchronizer, except where noted. Signal names carry the stage of the
-register that drives them (``s7_``), or are plain where the signal is not part
-of the digest pipeline. Widths use the package ``hhd_pkg``.
+register that drives them (``s7_``), or are plain where a signal is not part of
+the digest pipeline. Widths come from ``hhd_pkg``, and ``L`` below stands for
+``LEVELS``.
 
 ``hhd_ingress`` (stage 0, south-west)
 
-- In: ``digest_valid``, ``digest_key`` (pins), ``enable``, ``length_active``,
-  ``commit_pending``, ``export_done``.
-- Out (registers): ``s0_valid``, ``s0_key``, ``s0_tag``, ``s0_epoch``, ``s0_token``,
-  ``s0_overrun``, ``s0_half``; ``tag_now`` (the free-running count);
-  ``commit_apply`` (one-cycle pulse, see below); ``epoch_end`` and ``overrun_seen``
-  pulses for the statistics; ``export_epoch`` and ``export_digests`` (epoch number
-  and digest count of the epoch being exported, held from its token until
-  the next non-overrun token).
-- The epoch counter starts with the first digest taken after reset. Epoch
-  ``e+1`` starts ``length_active`` cycles after epoch ``e``. The overrun decision
-  is made once, for the token, from a flag that is set at every non-overrun
-  token and cleared by ``export_done``. ``commit_apply`` is pulsed so that the
-  active copy changes on the edge at which the token slot enters stage 0, and
-  four cycles after a commit when epoch 0 has not started.
+.. list-table::
+   :header-rows: 1
+   :widths: 44 8 14 34
 
-``hhd_hash`` (stages 0 to 2)
+   * - Signal
+     - Dir
+     - Width
+     - Use
+   * - ``digest_valid``, ``digest_key``
+     - in
+     - 1, 104
+     - pins
+   * - ``enable``, ``length_active``, ``commit_pending``
+     - in
+     - 1, 31, 1
+     - from the registers
+   * - ``export_done``
+     - in
+     - 1
+     - last beat taken in this cycle
+   * - ``s0_valid``, ``s0_key``, ``s0_tag``
+     - out
+     - 1, 104, 4
+     - stage-0 slot
+   * - ``s0_epoch``, ``s0_token``, ``s0_overrun``, ``s0_half``
+     - out
+     - 1 each
+     - stage-0 metadata
+   * - ``tag_now``
+     - out
+     - 4
+     - free-running tag, equal to ``s0_tag``
+   * - ``commit_apply``
+     - out
+     - 1
+     - load the active copy at this edge
+   * - ``epoch_end``, ``overrun_seen``
+     - out
+     - 1 each
+     - statistics pulses
+   * - ``export_epoch``, ``export_digests``
+     - out
+     - 32 each
+     - header values of the epoch being exported
 
-- In: stage-0 slot with key; ``seed[5][119]`` and ``offset[5][16]`` (active copy;
-  bits above a function's width are zero).
-- Out (stage-2 registers): ``s2_valid``, ``s2_col[3][7]``, ``s2_sgn[3]``,
-  ``s2_depth[3]``, ``s2_fp[16]`` and the slot metadata.
+The epoch counter starts with the first digest taken after reset. The overrun
+is decided once, when the last slot of an epoch is in stage 0, from a busy flag
+that every non-overrun epoch end sets and ``export_done`` clears. The decision
+travels with the token (DR-2, R2-3). ``commit_apply`` fires once a commit has
+been pending for four cycles, on the edge at which the token slot enters stage 0,
+or at once while epoch 0 has not started.
 
-``hhd_row`` (x3, stages 3 to 6)
+``hhd_hash`` (stages 0 to 2, south-west)
 
-- In: stage-2 ``valid``, ``col``, ``sgn``, ``depth``, ``epoch``, ``token``; registered
-  inside as the stage-3 transport register.
-- Out: ``s7_word[LEVELS][32]``, the column's counters after the update,
-  registered at the end of stage 6.
-- Contains ``2 * ceil(LEVELS/2)`` macro wrappers ``hhd_counter_ram``: lane ``l``
-  holds levels ``2l`` (bits 31:0) and ``2l+1`` (bits 63:32), bank ``b`` is column
-  bit 6, address is column bits 5:0, write mask all ones.
+.. list-table::
+   :header-rows: 1
+   :widths: 44 8 14 34
 
-``hhd_estimator`` (stages 7 to 9)
+   * - Signal
+     - Dir
+     - Width
+     - Use
+   * - ``s0_valid``, ``s0_key``, ``s0_tag``, ``s0_epoch``, ``s0_token``,
+       ``s0_overrun``, ``s0_half``
+     - in
+     - as above
+     - stage-0 slot
+   * - ``seed``, ``offset``
+     - in
+     - [5][119], [5][16]
+     - active copy, bits above a function's width unused
+   * - ``s2_valid``, ``s2_col``, ``s2_sgn``
+     - out
+     - 1, [3][7], 3
+     - row columns and signs
+   * - ``s2_depth``, ``s2_fp``
+     - out
+     - 3, 16
+     - depth and fingerprint
+   * - ``s2_tag``, ``s2_epoch``, ``s2_token``, ``s2_overrun``, ``s2_half``
+     - out
+     - 4, then 1 each
+     - slot metadata
 
-- In: ``s7_word`` of the three rows, ``s7_sgn[3]``, ``s7_depth``, ``s7_valid``.
-- Out (combinational in stage 9, from stage-9 registers): ``s9_est[LEVELS][32]``,
-  ``s9_offer[LEVELS]`` (valid and ``j <= depth``). Each tracker registers its own
-  level's estimate.
+``hhd_row`` (x3, stages 3 to 7, north band)
 
-``hhd_tracker`` (x LEVELS, stages 10 and 11)
+.. list-table::
+   :header-rows: 1
+   :widths: 44 8 14 34
 
-- In: stage-9 ``offer``, ``est``, ``fp``, ``epoch``, ``token``, ``overrun`` of its
-  level, registered inside; ``scan_en`` for its clock gate.
-- Out (registers, stage 12): ``s12_insert``, ``s12_match``, ``s12_slot[4]``.
-- Shadow read: ``shadow_slot[4]`` in, ``shadow_valid``, ``shadow_fp``,
-  ``shadow_est`` out, combinational from the shadow registers.
-- A token in stage 11 copies the entries into the shadow unless it carries
-  ``overrun``, then clears the entries. The token slot's own digest sees an
-  empty tracker.
+   * - Signal
+     - Dir
+     - Width
+     - Use
+   * - ``s2_valid``, ``s2_col``, ``s2_sgn``, ``s2_depth``
+     - in
+     - 1, 7, 1, 3
+     - this row's column and sign
+   * - ``s2_epoch``, ``s2_token``
+     - in
+     - 1 each
+     - epoch bit and token
+   * - ``s7_word``
+     - out
+     - [L][32]
+     - the column's counters after the update
 
-``hhd_keystore`` (stage 0 and stage 12, south-east)
+A row contains ``2 * ceil(L/2)`` wrappers ``hhd_counter_ram``, three lanes by two
+banks at six levels.
 
-- In: stage-0 ``valid``, ``key``, ``tag`` for the key window; stage-12 events of
-  every tracker and the stage-12 slot metadata; ``tag_now``; shadow read data;
-  ``export_epoch``, ``export_digests``; ``export_ready``; ``scan_en``.
-- Out: ``export_valid``, ``export_data`` (pins); shadow read level and slot;
-  ``export_done`` (pulse in the cycle the last beat is taken);
-  ``key_accepted[4]`` and ``key_lost[4]`` (counts in this cycle);
-  ``latency_valid`` and ``latency[5]`` for the statistics.
-- Contains the 16-slot key window, the per-level queues, the lost-mark array
-  ``[2][LEVELS][16]``, the drain arbiter, two ``hhd_key_ram`` wrappers and the
-  export with its output register slice.
+``hhd_estimator`` (stages 7 to 9, middle)
 
-``hhd_regs`` (both clocks)
+.. list-table::
+   :header-rows: 1
+   :widths: 44 8 14 34
 
-- In: the register port; ``cfg_reset`` (configuration reset in ``cfg_clk``),
-  ``cfg_reset_core`` (configuration reset brought into ``clk``), ``reset``;
-  ``commit_apply``; the statistics pulses and counts.
-- Out: ``enable``, ``length_active``, ``commit_pending``, ``seed``, ``offset``
-  (active copy).
-- Staging and active copies, commit, statistics counters, and the request
-  and acknowledge crossing through ``hhd_sync``.
+   * - Signal
+     - Dir
+     - Width
+     - Use
+   * - ``s7_word``
+     - in
+     - [3][L][32]
+     - words of the three rows
+   * - ``s7_sgn``, ``s7_depth``, ``s7_valid``
+     - in
+     - 3, 3, 1
+     - from the delay line
+   * - ``s9_est``
+     - out
+     - [L][32]
+     - median, combinational from the stage-9 registers
+   * - ``s9_offer``
+     - out
+     - L
+     - valid and level at most the depth, registered
 
-Wrappers: ``hhd_counter_ram`` (one ``fakeregfile_64x64``), ``hhd_key_ram`` (one
-``fakeram_256x64``), ``hhd_clock_gate`` (the kit's ICG with ``scan_en`` on its test
-enable), ``hhd_sync`` (two plain flip-flops). ``hhd_delay`` is a plain pipeline
-delay for the slot metadata between units.
+``hhd_tracker`` (x L, stages 10 to 12, middle)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 8 14 34
+
+   * - Signal
+     - Dir
+     - Width
+     - Use
+   * - ``scan_en``
+     - in
+     - 1
+     - test enable of the shadow clock gate
+   * - ``s9_offer``, ``s9_est``, ``s9_fp``
+     - in
+     - 1, 32, 16
+     - this level's offer, registered inside
+   * - ``s9_epoch``, ``s9_token``, ``s9_overrun``
+     - in
+     - 1 each
+     - metadata (``s9_epoch`` is unused)
+   * - ``s12_insert``, ``s12_match``, ``s12_slot``
+     - out
+     - 1, 1, 4
+     - event of the digest in stage 12
+   * - ``shadow_slot``
+     - in
+     - 4
+     - shadow entry to read
+   * - ``shadow_valid``, ``shadow_fp``, ``shadow_est``
+     - out
+     - 1, 16, 32
+     - that entry, registered, one cycle after the request
+
+The top selects the level of the shadow read with ``shadow_level`` delayed by a
+register, so that it meets the trackers' registered answer.
+
+``hhd_keystore`` (stages 0 and 12, key store south-east)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 8 14 34
+
+   * - Signal
+     - Dir
+     - Width
+     - Use
+   * - ``scan_en``
+     - in
+     - 1
+     - test enable of the clock gates
+   * - ``s0_valid``, ``s0_key``, ``s0_tag``, ``tag_now``
+     - in
+     - 1, 104, 4, 4
+     - key-window write and read select
+   * - ``s12_valid``, ``s12_tag``, ``s12_half``, ``s12_token``, ``s12_overrun``
+     - in
+     - 1, 4, then 1 each
+     - stage-12 slot
+   * - ``s12_insert``, ``s12_match``, ``s12_slot``
+     - in
+     - L, L, [L][4]
+     - tracker events
+   * - ``shadow_level``, ``shadow_slot``
+     - out
+     - 3, 4
+     - shadow entry to read
+   * - ``shadow_valid``, ``shadow_fp``, ``shadow_est``
+     - in
+     - 1, 16, 32
+     - shadow read data
+   * - ``export_epoch``, ``export_digests``
+     - in
+     - 32 each
+     - header values
+   * - ``export_ready``
+     - in
+     - 1
+     - pin
+   * - ``export_valid``, ``export_data``
+     - out
+     - 1, 128
+     - pins
+   * - ``export_done``
+     - out
+     - 1
+     - last beat taken in this cycle
+   * - ``key_accepted``, ``key_lost``
+     - out
+     - 4 each
+     - key writes queued and dropped in this cycle
+   * - ``latency_valid``, ``latency``
+     - out
+     - 1, 5
+     - latency of the digest in stage 12
+
+It contains the key window, the lost marks, one ``hhd_write_queue`` per level,
+the port arbiter, two ``hhd_key_ram`` wrappers and ``hhd_export``.
+
+``hhd_write_queue`` (one per level, parameter ``DEPTH``)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 8 14 34
+
+   * - Signal
+     - Dir
+     - Width
+     - Use
+   * - ``scan_en``
+     - in
+     - 1
+     - test enable of the entry clock gates
+   * - ``push``, ``push_key``, ``push_slot``, ``push_half``
+     - in
+     - 1, 104, 4, 1
+     - accepted write
+   * - ``pop``
+     - in
+     - 1
+     - head written to the key store
+   * - ``head_key``, ``head_slot``, ``head_half``
+     - out
+     - 104, 4, 1
+     - oldest write
+   * - ``nonempty``, ``full``
+     - out
+     - 1 each
+     - fill state
+   * - ``drain_half``
+     - in
+     - 1
+     - half that the export waits for
+   * - ``holds_drain_half``
+     - out
+     - 1
+     - a write of that half is queued
+
+``hhd_export`` (south-east, at the export pins)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 8 14 34
+
+   * - Signal
+     - Dir
+     - Width
+     - Use
+   * - ``token``, ``token_half``
+     - in
+     - 1 each
+     - non-overrun token in stage 12 and its half
+   * - ``half_queued``
+     - in
+     - 1
+     - a write of the export's half is queued
+   * - ``export_half``
+     - out
+     - 1
+     - half being exported
+   * - ``owns_port``, ``read_request``
+     - out
+     - 1 each
+     - port share and key read request
+   * - ``read_grant``
+     - in
+     - 1
+     - key read granted in this cycle
+   * - ``read_address``
+     - out
+     - 8
+     - key-store read address
+   * - ``read_key``
+     - in
+     - 104
+     - key-store read data
+   * - ``shadow_level``, ``shadow_slot``
+     - out
+     - 3, 4
+     - shadow entry to read
+   * - ``shadow_valid``, ``shadow_fp``, ``shadow_est``, ``lost_mark``
+     - in
+     - 1, 16, 32, 1
+     - entry data
+   * - ``export_epoch``, ``export_digests``
+     - in
+     - 32 each
+     - header values
+   * - ``export_ready``
+     - in
+     - 1
+     - pin
+   * - ``export_valid``, ``export_data``
+     - out
+     - 1, 128
+     - pins
+   * - ``export_done``
+     - out
+     - 1
+     - last beat taken in this cycle
+
+``hhd_regs`` (both clocks, west)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 8 14 34
+
+   * - Signal
+     - Dir
+     - Width
+     - Use
+   * - ``cfg_clk``, ``cfg_reset``
+     - in
+     - 1 each
+     - configuration clock and its reset
+   * - ``cfg_reset_core``
+     - in
+     - 1
+     - configuration reset brought into ``clk``
+   * - ``scan_en``
+     - in
+     - 1
+     - test enable of the clock gates
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 10, 32
+     - pins
+   * - ``cfg_ack``, ``cfg_rdata``
+     - out
+     - 1, 32
+     - pins
+   * - ``commit_apply``
+     - in
+     - 1
+     - load the active copy
+   * - ``enable``, ``length_active``, ``commit_pending``
+     - out
+     - 1, 31, 1
+     - control
+   * - ``seed``, ``offset``
+     - out
+     - [5][119], [5][16]
+     - active copy
+   * - ``digest_taken``, ``epoch_end``, ``overrun_seen``, ``export_done``
+     - in
+     - 1 each
+     - statistics events
+   * - ``key_accepted``, ``key_lost``, ``latency_valid``, ``latency``
+     - in
+     - 4, 4, 1, 5
+     - statistics counts
+
+It contains ``hhd_cfg_port``, the configuration-side registers and the
+acknowledge synchronizer on ``cfg_clk``. Statistics events are registered once
+before they are counted, because ``export_done`` comes straight from the
+``export_ready`` pin and the key counts arrive late in the cycle.
+
+Wrappers: ``hhd_counter_ram`` (one ``fakeregfile_64x64``, both ports on ``clk``,
+mask tied to ones), ``hhd_key_ram`` (one ``fakeram_256x64``, unused data bits
+tied off), ``hhd_clock_gate`` (the kit's ``ICGx2_ASAP7_75t_L`` with ``scan_en`` on
+its test enable), ``hhd_sync`` (two flops with reset) and ``hhd_reset_sync`` (two
+plain flops).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 50
+
+   * - Use
+     - Macro
+     - Count
+     - Organization
+   * - Counters
+     - ``fakeregfile_64x64`` two-port, 8.36 x 28.0 um, pins on one side edge
+     - 18
+     - lane ``l`` holds levels ``2l`` (bits 31:0) and ``2l+1`` (bits 63:32), bank is
+       column bit 6, address is column bits 5:0, whole-word writes
+   * - Key store
+     - ``fakeram_256x64`` single-port, 16.72 x 42.0 um
+     - 2
+     - address {half, level, slot}, ``u_ram_low`` holds key bits 63:0 and
+       ``u_ram_high`` key bits 103:64
+
+At six levels the key store uses 2 x 6 x 16 = 192 of its 256 words. The
+withdrawn ``fakeregfile_128x64`` is removed from the run-time copy of the kit,
+and the set-up fails if any file still names it. The kit has no simulation
+model for these macros, so we wrote our own from the LEF and Liberty pins. The
+two-port model returns X for a read of the address written in the same cycle,
+so that a forwarding fault shows in simulation. Both macros have a typical view
+only, and we time them with twice the cells' derate (10%), so every figure
+through a macro is an estimate.
+
+Latency
+-------
+
+Latency is counted from the cycle in which ``digest_valid`` is high at the pins
+to the first cycle in which the tracker shows the update. A digest at the pins
+in cycle -1 enters stage 0 in cycle 0, and the stage-11 loop writes its entry at
+the end of cycle 11, so the tracker shows it in cycle 12. That is
+12 - (-1) = 13 cycles against the specification's bound of 15, with two cycles
+left for wire stages that layout may need (DR-6).
+
+The 16-slot key window holds a key long enough for the bound. The key is written
+at the end of cycle 0 and overwritten by the next digest with the same tag at the
+end of cycle 16, so it can be read in cycles 1 to 16. Stage 12 reads it in cycle
+12. With both spare cycles spent it would be read in cycle 14. ``MAX_LATENCY``
+is formed from the tag difference mod 16 plus one, so it reads true up to 16.
+
+Adding a stage means changing, together: the ``hhd_delay`` lengths (5, 7 and 10),
+the window read offset of 11 in the key store, the latency in the reference
+model, and the timing figures of the interface specification (latency 13,
+queue offers at ``t + 13``, export start at ``b + 14``).
+
+Size
+----
+
+``LEVELS`` sets the size. Each level adds a tracker, a write queue, half a lane
+of counter macros in every row and 32 bits to every row word. The
+specification asks for about 84,000 instances and accepts 4 to 8 levels. We
+count instances as the sign-off size check counts them, as cells of the
+synthesized netlist. The first synthesis of the full design gave:
+
+======  =========  ================
+Levels  Cells      Against 84,000
+======  =========  ================
+8       101,001    +20.2%
+7       91,645     +9.1%
+6       82,533     -1.7%
+======  =========  ================
+
+A level costs about 9,200 cells (9,356 from 8 to 7 and 9,112 from 7 to 6), so 6
+is the only count near 84,000, and this release uses it. The netlist of the
+current run has 81,988 cells, 23,640 of them flops, and 77 clock gates.
+
+Placement adds taps, end caps and repair buffers, which the size check does not
+count. In a trial placement at 8 levels, 101,001 synthesized cells became
+112,690 placed instances (+11.6%), 5,274 of them taps and end caps. The current
+run places 92,639 instances from 81,988 cells (+13.0%), with 1,493 taps and 3,558
+end caps.
+
+A lane holds two levels, so a row needs ``ceil(6/2)`` = 3 lanes in each of two
+banks, and the three rows take 3 x 3 x 2 = 18 counter macros. With the two
+key-store macros that makes 20 (26 at 8 levels, 14 at 4).
+
+Write queues
+------------
+
+The queues are sized for the burst at an epoch start, when the trackers are
+empty and every new flow is an insert at each level it reaches (DR-5). Take 16
+new flows in 16 cycles with the usual depth mix, so that level ``j`` sees
+16 / 2^j of them. That is 16, 8, 4, 2 and 1 inserts at levels 0 to 4, 31 in all.
+The export of the epoch that just ended starts during the burst and takes one
+port cycle in four, which leaves 12 write cycles. Round-robin over the busy
+queues serves levels 0 to 3 about 4, 4, 3 and 1 times. At the end of the burst
+level 0 then holds 16 - 4 = 12 writes, level 1 holds 4, and the deeper levels 1
+each.
+
+=====================  ===  ===  ===  ===  ===  ===
+Level                  0    1    2    3    4    5
+=====================  ===  ===  ===  ===  ===  ===
+Inserts in the burst   16   8    4    2    1    0
+Writes served          4    4    3    1    0    0
+Left at the end        12   4    1    1    1    0
+Depth                  12   6    4    2    2    2
+=====================  ===  ===  ===  ===  ===  ===
+
+Level 0 holds the burst exactly and level 1 has two entries to spare. Two is
+the smallest depth that the shift queue is built for. The 28 entries of 109
+bits (key, slot, half) come to 3,052 flops.
+
+No depth holds a long run of new flows. An all-new stream makes about two
+inserts a digest (1 + 1/2 + 1/4 + ...) against at most one write a cycle, so
+writes are lost after the burst whatever the depth. A lost write is counted and
+marked, and the flow's next matching digest writes its key again.
+
+The export needs 16 x 6 = 96 key reads. With one port cycle in four it has
+them within 4 x 96 = 384 cycles, and its 193 beats need at least 193 cycles, so
+an export without stalls lasts at most about 390 cycles. That is half the
+epoch-length floor of 772 cycles, so only long stalls of ``export_ready`` can
+cause an overrun.
+
+Timing budgets
+--------------
+
+The budgets are for SS (0.63 V, 100 C). A register-to-register path has
+735 - 25 = 710 ps of the period after the setup uncertainty. We count about
+40 ps per logic level for LVT cells at fan-out up to four, which is what the
+synthesis paths show, and 25 ps of flop setup. Entries marked (est.) are
+estimates of that kind. Layout figures below are from the current run at
+placement, with ideal clocks, estimated wires and the 5% derate.
+
+Row read path
+~~~~~~~~~~~~~
+
+From the macro clock through the R1 logic into the R2 register (``s6_word``):
+
+====================================================================  ======
+Step                                                                  ps
+====================================================================  ======
+Macro clock to output, 218 x 1.10                                     240
+Wire from the macro pin edge into the channel (est.)                  20
+Bank mux, valid mask and forwarding, one four-term AND-OR (est.)      80
+Loop select, 2:1 (est.)                                               40
+Setup                                                                 25
+Total                                                                 405
+Margin against 710                                                    305
+====================================================================  ======
+
+The macro clock pins hang on the register tree at the depth of the R1 and R2
+flops, so no skew term enters. The margin is what lets the bank mux share the
+cycle with the read, and it covers the wire from the macro pins to the channel.
+
+Row update loop
+~~~~~~~~~~~~~~~
+
+From ``s6_word`` through the +/-1 at one level and the loop select back into
+``s6_word``:
+
+====================================================================  ======
+Step                                                                  ps
+====================================================================  ======
+Flop clock to output, with fan-out to the AND trees (est.)            120
+Carry of each bit as the AND of the bits below, three levels (est.)   120
+Level enable and bit flip, two levels (est.)                          80
+Loop select, 2:1 (est.)                                               40
+Setup                                                                 25
+Total                                                                 385
+Margin against 710                                                    325
+====================================================================  ======
+
+Synthesis built the carry as a chain about 14 cells deep, and its layout
+estimate puts this loop at 685 ps against 690 ps required, a margin of 5 ps. At
+placement it is not among the five worst paths, so its slack is better than
+-4.7 ps. If routing pushes it over, the carry is written out as an explicit
+tree.
+
+Tracker loop
+~~~~~~~~~~~~
+
+Stage 11, from the registered compares back into the entries and the order
+matrix:
+
+====================================================================  ======
+Step                                                                  ps
+====================================================================  ======
+Clock to output of the compare registers, fan-out 16 (est.)           100
+Per-entry select by the last write (est.)                             40
+Match and 16-way OR, three levels (est.)                              120
+Decide match, fill or replace, two levels (est.)                      80
+Write-enable fan-out to about 64 flops an entry, buffered (est.)      100
+Data select at the entry flops (est.)                                 40
+Setup                                                                 25
+Total                                                                 505
+Margin against 710                                                    205
+====================================================================  ======
+
+Traced without the stage-10 compares, the loop would add a 32-bit compare and a
+16-way minimum search and come to about 800 ps (DR-3). An unbuffered write
+enable is the other hazard. In an earlier synthesis of this RTL, one inverter
+driving 78 loads of the order matrix cost 149 ps on its own. At placement this loop is not among the five worst
+paths.
+
+``export_ready``
+~~~~~~~~~~~~~~~~
+
+``export_ready`` is the load enable of the 130 output flops (``export_valid``,
+``export_data`` and the last-beat flag), combined with not ``export_valid``. From
+the pin it has 735 - 370 - 25 = 340 ps.
+
+====================================================================  ======
+Step                                                                  ps
+====================================================================  ======
+BUFx2 driver with 5 fF and the pin wire (est.)                        35
+Load enable and its buffer tree to 130 flops, three levels (est.)     170
+Data select at each flop (est.)                                       50
+Setup                                                                 25
+Total                                                                 280
+Margin against 340                                                    60
+====================================================================  ======
+
+The synthesis layout estimate gives the pin-to-flop path 661 ps of arrival
+against 691 ps required, a margin of 30 ps. The output flops must therefore sit
+at the export pins. ``export_done``, the AND of ``export_ready``, ``export_valid``
+and the last-beat flag, may reach only the end-of-export flag and the three
+epoch-control flops of the input stage that decide an overrun. The export's
+read and beat counters restart a cycle later from a registered copy
+(``done_q``), and the statistics count registered events. In the placement run
+below, which came before the registered copy, the path from ``export_ready`` to
+the read counter (``read_entry[6]``) missed by 10.6 ps.
+
+Register-port crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Paths between ``cfg_clk`` and ``clk`` are bounded to 735 ps each way, the
+shorter period, with clock latency ignored. Into ``clk``, the request passes two
+synchronizer flops, so the held address and data are first used two core
+periods after the first synchronizer edge, at least 2 x 735 = 1,470 ps after
+their launch. Into ``cfg_clk`` the acknowledge does the same, and the read data
+are used at least 2 x 5,000 = 10,000 ps after their launch. The bound leaves at
+least one core period for the first synchronizer flop to settle. At placement
+the worst crossing path (configuration address through the read multiplexer
+into ``read_hold``) arrives at 587 ps, 124 ps inside the bound.
+
+Port budgets
+~~~~~~~~~~~~
+
+=============================  ==========================  ===================
+Port group                     Arithmetic                  Left for the block
+=============================  ==========================  ===================
+Digest input                   735 - 295 - 25              415 ps to the input register
+Export outputs                 735 - 370 - 25              340 ps from the output flop
+``export_ready``               735 - 370 - 25              340 ps to the output flops
+Register port in and out       5,000 - 2,250 - 150         2,600 ps
+=============================  ==========================  ===================
+
+Budgets count from the mean clock arrival at the registers, with a BUFx2 LVT
+driver and 5 fF load.
+
+Placement timing
+~~~~~~~~~~~~~~~~
+
+The current run ends placement at -28.09 ps WNS and -87.65 ps TNS. The worst
+path runs from the stage-9 median registers into a tracker's ``s10_est``
+(-28.1 ps), across the middle of the block to the trackers, which are spread
+out. The ``export_ready`` path to the read counter follows at -10.6 ps. The RTL
+has since moved that counter onto a registered copy of ``export_done``, and no
+layout run has checked the change yet.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is computed from the synthesized netlist with every flop counted at
+its scan twin's size, because the scan flops go in after the floorplan (DR-9):
+
+.. code-block:: text
+
+   core area   = (scan-swapped cell area + macro area) / 0.63
+   core width  = sqrt(core area * 1.6), rounded up to the 0.054 um site
+   core height = core area / core width, rounded up to two rows (0.54 um)
+
+The current run gives:
+
+==================================================  ===================
+Quantity                                            Value
+==================================================  ===================
+Synthesized cell area                               13,121.6 um2
+Cell area with 23,640 flops at scan size            14,845 um2
+Macro area, 18 x 8.36 x 28.0 + 2 x 16.72 x 42.0     5,618 um2
+Core area at 63%                                    32,481 um2
+Core, width x height                                227.99 x 142.56 um
+Rows                                                528
+Utilization, aspect ratio                           63.0%, 1.60:1
+Die, with a 2.16 um margin on each side             232.31 x 146.88 um
+==================================================  ===================
+
+The scan swap costs 0.073 um2 a flop (DFFHQNx1 to SDFHx1), 1,723 um2 in all.
+These figures come from the floorplan stage's log and the synthesis report, and
+they move with every netlist. After placement, with taps and repair buffers,
+the utilization reads 65.0%.
+
+Macro band
+~~~~~~~~~~
+
+The counter macros sit flush with the north edge in two tiers, bank 1 above
+bank 0, which makes the band 56 um tall (y from 88.66 to 144.69 um). Each row
+takes a third of the width, row 0 west, row 1 in the centre and row 2 east.
+Within a row the lanes form mirrored pairs. Lane 0 is placed MY with its pins on
+the east edge, and lane 1 is placed R0 with its pins on the west edge, across a
+logic channel. Lane 2 starts a second pair whose R0 place stays empty, so the
+row logic can also spread east of it. With six pairs across the core the channel
+is (227.99 - 12 x 8.36) / 6 = 21.28 um. A channel must hold at least 18.4 um,
+which is 14 um of row and a 2 um halo on each side, with 0.4 um to spare,
+because tap insertion leaves a row segment under 14 um without a tap. Macro
+origins are snapped to the 0.048 um M4 pitch so that every macro pin lies on a
+track.
+
+The channels carry a 60% partial blockage during global placement, so that the
+macro clock leaf buffers and the hold buffers on the 1,552 macro inputs still
+fit. The macros' input hold requirement is 50 ps at every corner.
+
+Middle and south
+~~~~~~~~~~~~~~~~
+
+Below the band the estimator sits under the centre row, and the six trackers
+spread beneath it. The digest input, the hash and the key window sit in the
+south-west above the digest pins. The two key-store macros sit side by side at
+the east end of the export pins (y from 12.96 to 54.96 um), ``u_ram_high`` placed
+MY and ``u_ram_low`` placed R0 against the east edge, with a 19.44 um channel
+between their pin edges for the drain and read logic (DR-10). A 10.8 um band
+below them holds the export register slice at the pins.
+
+The data run north and back. The hash results go north (21 column bits, three
+signs and a 3-bit depth), the rows' 576 counter bits collapse to 192 estimate
+bits in the middle, and only tracker events and the export come south. The
+key never leaves the south. In the current placement the named flops sit this
+way, except that the write queues cluster beside the key window (around
+x = 67 um) rather than beside the key store, so the drain runs east along the
+south.
+
+Pins
+~~~~
+
+All pins sit on the die edge, spread evenly over their stretch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Edge
+     - Layer
+     - Order
+   * - South, west half
+     - M5
+     - west to east: ``digest_valid``, ``digest_key[0]`` to ``digest_key[103]``
+   * - South, east half
+     - M5
+     - west to east: ``export_valid``, ``export_data[0]`` to ``export_data[127]``,
+       ``export_ready``
+   * - West, below the macro band
+     - M4
+     - south to north: ``cfg_req``, ``cfg_we``, ``cfg_addr[0..9]``, ``cfg_wdata[0..31]``,
+       ``cfg_ack``, ``cfg_rdata[0..31]``, ``rst_n``, ``clk``, ``cfg_clk``, ``cfg_rst_n``,
+       ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` for i from 0 to 15
+
+The south groups keep 2 um from the core corners and from the middle of the
+edge. The west pins stop 2 um below the halo of the macro band, which is flush
+with the west edge. At the current outline the digest pins are 1.05 um apart,
+the export pins 0.85 um and the west pins 0.71 um, which puts ``clk`` at about
+y = 60 um.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 12 44
+
+   * - Clock
+     - Port
+     - Functional
+     - Shift
+     - Setup and hold uncertainty
+   * - core
+     - ``clk``
+     - 735 ps
+     - 10 ns
+     - 25 ps and 8 ps (150 ps and 8 ps in shift)
+   * - register
+     - ``cfg_clk``
+     - 5 ns
+     - 10 ns
+     - 150 ps and 8 ps
+
+The two clocks are asynchronous, and only the register port crosses between
+them.
+
+One tree from the west ``clk`` pin reaches 23,559 flops, 77 clock gates and the 20
+macros, on M4 to M7. About 10,700 of the flops sit behind the clock gates: the
+tracker shadows (4,704), the write queues (3,052), the key window (1,664) and the
+staging and active copies of the registers (1,272). A counter macro's ``rclk``
+and ``wclk`` are both tied to ``clk`` and load 25 fF each. Each macro therefore
+gets a leaf buffer of its own, hung on the register tree at the depth of its
+lane's R1 and R2 flops. That holds the 60 ps clock-slew limit and keeps the
+macros off a separate, early tree, which would cost hold buffers (DR-11). The
+key-store macros get the same treatment at the depth of the key-store port
+flops.
+
+Clock gates are the kit's ICG behind ``hhd_clock_gate``, with ``scan_en`` on the
+test enable, so every gate is open in shift mode. A gate's enable is timed
+against the clock at the gate, which arrives earlier than at the leaves, so the
+enable paths lose the tree depth below the gate once the tree is built. The
+placement figures above, with ideal clocks, do not show this yet.
+
+``cfg_clk`` drives the 81 flops of the configuration side from its west pin,
+next to ``clk``. The clock tree stage is not yet in the flow, and this section is
+the plan that it follows.
+
+Scan
+~~~~
+
+The layout swaps every DFFHQNx1 to x3 for its scan twin SDFHx1 to x3 after the
+floorplan (23,640 flops in the current run), and stitches 16 chains by location
+after global placement. Chains 0 to 14 share the ``clk`` flops, 1,570 or 1,571
+each. Each covers a horizontal band of the core, running east along the lower
+half of the band and back west along its upper half, so both ends lie near the
+scan pins on the west edge. Chain 15 holds the 81 ``cfg_clk`` flops. No chain
+mixes clocks, so no lockup latches are needed. A chain must not end on a
+synchronizer's first stage, whose output would then reach a ``scan_out`` pin.
+Each ``scan_out`` is driven by a BUFx2 placed at its chain's last flop, and
+``scan_en`` gets a buffer tree from the repair step. In the RTL ``scan_out`` is
+tied to zero and ``scan_in`` is unused.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 10 18 34
+
+   * - Synchronizer
+     - Pin
+     - Clock
+     - Output
+     - Resets
+   * - ``u_reset_sync``
+     - ``rst_n``
+     - ``clk``
+     - ``reset``
+     - all core state, the statistics and the register contents
+   * - ``u_cfg_reset_sync``
+     - ``cfg_rst_n``
+     - ``cfg_clk``
+     - ``cfg_reset``
+     - the configuration side of the register port
+   * - ``u_cfg_reset_core_sync``
+     - ``cfg_rst_n``
+     - ``clk``
+     - ``cfg_reset_core``
+     - request synchronizer, acknowledge and read hold
+
+Each synchronizer is two plain flops with no reset of their own, which gives a
+synchronous active-high reset, so every flop in the block is an ordinary scan
+flop. The reset pins reach only the first synchronizer flop. They are bounded
+to one core period (735 ps) and have no hold check, since an asynchronous edge
+can come at any time and the synchronizer absorbs it. The synchronizer outputs
+are ordinary synchronous paths and fan out through buffer trees. What a reset
+of one domain alone does is specified in the interface specification, section
+Resets.
+
+Power grid
+----------
+
+========  ========================  ==========  ==========  ===================================
+Layer     Use                       Width (um)  Pitch (um)  Notes
+========  ========================  ==========  ==========  ===================================
+M1, M2    rails                     0.018       0.54        on the cell rows
+M5        straps                    0.12        5.4         also at 2.16 um pitch over each macro
+M6        straps                    0.288       5.4
+M7        sparse straps             0.544       21.6
+M8        power only                1.6         21.6
+M9        power only, supply pins   1.6         21.6
+========  ========================  ==========  ==========  ===================================
+
+Signals use M1 to M7, and the router routes them on M2 to M7. The macros' M4
+supply stripes are joined by M5 straps over each macro. The core straps keep
+1 um (half the placement halo) off each macro, so that the first rail beside a
+macro still gets its via up. Via arrays above M6 use a hand-set cut pitch,
+because the generated ones stand closer than the V6, V7 and V8 spacing rules
+allow.
+
+Static IR drop must stay within 3% per rail. The drop analysis adds 1.5 mW per
+64x64 macro and 2.0 mW per 256x64 macro, 18 x 1.5 + 2 x 2.0 = 31 mW in all, to
+the cell power from the sustained workload's activity. The grid's connectivity
+is checked at the power-grid stage. The drop has not been analysed yet.
+
+Verification
+------------
+
+The reference model steps once per core cycle and predicts everything at the
+ports. The self-checking testbench drives the block and the model side by side,
+compares every export beat and register read with the model, and checks the
+port rules during resets and stalls. Its runs are ``workload``
+(sustained traffic, which prints ``FIGURE digests_per_cycle`` and
+``FIGURE update_latency_cycles`` and gives the activity for power),
+``same_column``, ``same_key``, ``epoch_edge``, ``lost_keys``, ``stalls``,
+``reseed``, ``core_reset``, ``cfg_reset``, ``overrun`` and ``random``. The design
+review names the run that covers each finding. The macro and ICG models are our
+own, written from the kit's LEF and Liberty pins.
+
+The project's floorplan check reads the placed design and checks utilization at
+placement start, aspect ratio, keep-outs, taps, pin sides and order, macro
+orientation, routing layers and scan chains. A test input swaps two digest pins
+in a placed DEF, which the check must reject. The sign-off configuration
+covers both modes with the project's macro models.
+
+Not yet written: the scan shift simulation through every chain, the four-state
+reset simulation, the equivalence step in the Makefile, and the clock tree,
+routing and finishing stages.
