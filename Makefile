@@ -19,6 +19,7 @@ include tools/tools.mk
 # Folders
 # build/ may be a link to a cache folder or a plain folder.
 BUILD_DIR := build
+FLOW_HOME ?= /opt/orfs/flow
 KIT_SOURCE ?= $(FLOW_HOME)/platforms/asap7
 PLATFORM_DIR := $(BUILD_DIR)/kit/asap7
 KIT_READY := $(BUILD_DIR)/kit/asap7.ready
@@ -26,6 +27,7 @@ STAMPS := $(BUILD_DIR)/stamps
 LOGS := $(BUILD_DIR)/logs
 SYNTH_DIR := $(BUILD_DIR)/synth
 PNR_DIR := $(BUILD_DIR)/pnr
+VIEWS_DIR := $(BUILD_DIR)/views
 
 # Sources
 RTL := rtl/hhd_pkg.sv $(filter-out rtl/hhd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -39,7 +41,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 # Layout stages read these from their environment.
 export PLATFORM_DIR BUILD_DIR NETLIST SDC_FUNC SDC_SHIFT THREADS
 
-.PHONY: all kit synth floorplan scan pdn place lint bench clean FORCE
+.PHONY: all kit synth floorplan scan pdn place cts route finish gds views eco lint bench clean FORCE
 all: place
 
 kit: $(KIT_READY)
@@ -48,8 +50,14 @@ floorplan: $(PNR_DIR)/1_floorplan.odb
 scan: $(PNR_DIR)/2_scan.odb
 pdn: $(PNR_DIR)/3_pdn.odb
 place: $(PNR_DIR)/4_place.odb
+cts: $(PNR_DIR)/5_cts.odb
+route: $(PNR_DIR)/6_route.odb
+finish: $(PNR_DIR)/6_final.odb
+gds: $(PNR_DIR)/6_final.gds
+views: $(VIEWS_DIR)/$(TOP).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib)
+eco: $(PNR_DIR)/7_eco.odb
 
-$(STAMPS) $(LOGS) $(SYNTH_DIR) $(PNR_DIR):
+$(STAMPS) $(LOGS) $(SYNTH_DIR) $(PNR_DIR) $(VIEWS_DIR):
 	mkdir -p "$$(readlink -m $(BUILD_DIR))" $@
 
 # Content stamps
@@ -76,9 +84,10 @@ $(NETLIST) $(SYNTH_DIR)/report.txt &: $(STAMPS)/synth.sum | $(SYNTH_DIR) $(LOGS)
 	$(SYNTH) 2>&1 | tee $(LOGS)/synth.log
 
 # Layout
-# Every stage also depends on the shared flow scripts, such as settings.tcl.
-FLOW_STAGES := floorplan scan_swap pdn place cts route finish
-FLOW_SHARED = $(filter-out $(FLOW_STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl))
+# Every stage also depends on the shared flow scripts, such as settings.tcl,
+# and on the router's hooks.
+FLOW_STAGES := floorplan scan_swap pdn place cts route finish eco
+FLOW_SHARED = $(filter-out $(FLOW_STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl)) $(wildcard $(PNR_HOOKS)/*.tcl)
 
 # $(call layout_stage,TARGET,SCRIPT,INPUT,OUTPUTS): the first output is OUT_DB
 define layout_stage
@@ -94,6 +103,28 @@ $(eval $(call layout_stage,floorplan,floorplan,$(NETLIST),$(PNR_DIR)/1_floorplan
 $(eval $(call layout_stage,scan,scan_swap,$(PNR_DIR)/1_floorplan.odb,$(PNR_DIR)/2_scan.odb))
 $(eval $(call layout_stage,pdn,pdn,$(PNR_DIR)/2_scan.odb,$(PNR_DIR)/3_pdn.odb))
 $(eval $(call layout_stage,place,place,$(PNR_DIR)/3_pdn.odb,$(PNR_DIR)/4_place.odb $(PNR_DIR)/4_place.def))
+$(eval $(call layout_stage,cts,cts,$(PNR_DIR)/4_place.odb,$(PNR_DIR)/5_cts.odb))
+$(eval $(call layout_stage,route,route,$(PNR_DIR)/5_cts.odb,$(PNR_DIR)/6_route.odb $(PNR_DIR)/6_groute.odb))
+$(eval $(call layout_stage,finish,finish,$(PNR_DIR)/6_route.odb,$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def \
+	$(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.sdc))
+$(eval $(call layout_stage,eco,eco,$(PNR_DIR)/6_final.odb,$(PNR_DIR)/7_eco.odb $(PNR_DIR)/7_eco.def))
+
+# GDS
+# The cells stay instances of the kit's layouts, and the macros, which have no
+# layout, stay empty.
+PYTHON ?= python3
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def scripts/def2gds.py $(KIT_READY) | $(LOGS)
+	$(PYTHON) scripts/def2gds.py $(PLATFORM_DIR) $< $@ 2>&1 | tee $(LOGS)/gds.log
+
+# Hand-off views, one session a corner
+VIEW_CORNERS := slow typical fast
+VIEW_INPUTS = $(PNR_DIR)/6_final.odb scripts/views.tcl flow/settings.tcl $(SDC_FILES)
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEW_INPUTS) | $(VIEWS_DIR) $(LOGS)
+	IN_DB=$< VIEW=lef VIEWS_DIR=$(VIEWS_DIR) $(PNR) scripts/views.tcl 2>&1 | tee $(LOGS)/views_lef.log
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEW_INPUTS) | $(VIEWS_DIR) $(LOGS)
+	IN_DB=$< VIEW=$* VIEWS_DIR=$(VIEWS_DIR) $(PNR) scripts/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
 
 # Checks
 lint:
@@ -107,4 +138,6 @@ bench: | $(LOGS)
 	exit $$status
 
 clean:
-	rm -rf $(STAMPS) $(LOGS) $(SYNTH_DIR) $(PNR_DIR) $(BUILD_DIR)/kit
+	rm -rf $(STAMPS) $(LOGS) $(SYNTH_DIR) $(PNR_DIR) $(VIEWS_DIR) $(BUILD_DIR)/kit
+
+include ci.mk

@@ -32,3 +32,40 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains by location after global placement"
+
+# Port budgets outside the specification's functional ones. The scan ports
+# carry no data in functional mode and get a nominal 100 ps there. In shift
+# mode the tester drives and samples them with 2 ns of the 10 ns cycle. The
+# functional ports keep their functional budgets in shift mode.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "digest_*"
+modes = ["shift"]
+input_ns = [0.0, 0.295]
+
+[[timing.port]]
+name = "export_ready"
+modes = ["shift"]
+input_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = "export_*"
+modes = ["shift"]
+output_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.25]
+output_ns = [0.0, 2.25]
