@@ -1,0 +1,66 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. WNS and TNS are
+setup at SS in functional mode, hold is the worst hold slack at FF, and a dash
+means the run did not reach that figure. Area is standard-cell area without
+macros. A record of each run that decided something is linked in the last
+column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - R1
+     - 2e2107a, LEVELS 8, 7, 6
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 15,824 / 14,334 / 12,867
+     - `r01_first_synthesis`_
+   * - R2
+     - 2e2107a, LEVELS 6
+     - placement
+     - -60.5
+     - -569.2
+     - -
+     - -
+     - -
+     - 12,945 (synthesis)
+     - `r02_shadow_read`_
+   * - R3
+     - 48d5de4
+     - placement
+     - -28.1
+     - -87.7
+     - -
+     - -
+     - -
+     - 13,122 (synthesis)
+     - `r02_shadow_read`_
+   * - R4
+     - 48d5de4
+     - early sign-off on the placed design
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `r03_early_sdc`_
+
+.. _r01_first_synthesis: r01_first_synthesis.rst
+.. _r02_shadow_read: r02_shadow_read.rst
+.. _r03_early_sdc: r03_early_sdc.rst
