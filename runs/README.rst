@@ -41,7 +41,7 @@ column.
      - 12,945 (synthesis)
      - `r02_shadow_read`_
    * - R3
-     - 48d5de4
+     - 48d5de4 without its export counter change
      - placement
      - -28.1
      - -87.7
@@ -51,7 +51,7 @@ column.
      - 13,122 (synthesis)
      - `r02_shadow_read`_
    * - R4
-     - 48d5de4
+     - 48d5de4 without its export counter change
      - early sign-off on the placed design
      - -
      - -

@@ -29,10 +29,12 @@ Worst path                 shadow read estimator to tracker
 Synthesized cells          80,803      81,988
 =========================  ==========  ==========
 
-The remaining misses in R3 are the estimator's median into the tracker input
-registers (-28.1 ps), export_ready into the export's entry counter (-21.3
-and -10.0 ps, since moved onto a registered end of export in commit 5208db5's
-parent), and one tracker's stage-10 compare (-10.6 ps). They are within the
+R3 ran on the shadow-read change alone. The remaining misses in R3 are the
+estimator's median into the tracker input registers (-28.1 ps), export_ready
+into the export's entry counter (-21.3 and -10.0 ps), and one tracker's
+stage-10 compare (-10.6 ps). Commit 48d5de4 also restarts the export's entry
+counters from a registered end of export, which R3 did not include, so the
+export_ready paths are gone there. They are within the
 placement target of -37 ps. The floorplan check passed on R3: 62.8% at
 placement start, core 227.99 x 142.56 um (1.60:1), pins, halos, taps,
 orientation and 16 chains of 1,570 or 1,571 flops.
