@@ -141,3 +141,4 @@ clean:
 	rm -rf $(STAMPS) $(LOGS) $(SYNTH_DIR) $(PNR_DIR) $(VIEWS_DIR) $(BUILD_DIR)/kit
 
 include ci.mk
+include checks.mk

@@ -69,3 +69,38 @@ name = "cfg_*"
 modes = ["shift"]
 input_ns = [0.0, 2.25]
 output_ns = [0.0, 2.25]
+
+# Crossings
+# Both resets enter through two plain flops of the clock they serve.
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each taken through a two-flop synchronizer per clock"
+
+# Register port: request into clk, acknowledge back into cfg_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_cfg_port.request", "u_regs.acknowledge"]
+modes = ["func"]
+reason = "four-phase handshake, each direction through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_cfg_port.address", "u_regs.u_cfg_port.write_data", "u_regs.u_cfg_port.write_enable"]
+modes = ["func"]
+reason = "held by the four-phase protocol from before the request rises until the acknowledge is seen; used only once the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_hold"]
+modes = ["func"]
+reason = "held on the core side from the acknowledge until the request falls; captured only when the synchronized acknowledge rises"
+
+# In shift mode every flop shifts its chain on its own clock, and chain 15
+# holds only cfg_clk flops, so no chain crosses a clock.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n", "u_regs.u_cfg_port.request", "u_regs.acknowledge", "u_regs.u_cfg_port.address", "u_regs.u_cfg_port.write_data", "u_regs.u_cfg_port.write_enable", "u_regs.read_hold"]
+modes = ["shift"]
+reason = "scan shift: the functional crossings are not exercised and the chains keep to one clock each"

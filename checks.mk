@@ -1,0 +1,122 @@
+# The project's own checks beside sign-off, included by the Makefile
+
+include tools/checks.mk
+
+CHECKS_DIR := $(BUILD_DIR)/checks
+
+# The routed layout once it exists, else the placed one
+LAYOUT_DEF ?= $(firstword $(wildcard $(PNR_DIR)/6_final.def) $(PNR_DIR)/4_place.def)
+LAYOUT_NETLIST := $(CHECKS_DIR)/layout/$(TOP).v
+
+# Cell models
+# Read when the recipe runs, after the kit is in place
+CELL_LIBS = $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+	$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib))))
+CELL_MODELS := $(CHECKS_DIR)/models/cells.v
+
+CLOCK_GATE_MODELS := $(CHECKS_DIR)/models/clock_gates.sv
+
+$(CELL_MODELS): $(KIT_READY)
+	mkdir -p $(@D)
+	$(CELL_MODELS_FROM_LIBERTY) $(addprefix --lib ,$(CELL_LIBS)) -o $@ > $(@D)/models.log 2>&1
+
+$(CLOCK_GATE_MODELS): $(KIT_READY) scripts/clock_gate_models.tcl
+	mkdir -p $(@D)
+	tclsh scripts/clock_gate_models.tcl $@ $(CELL_LIBS)
+
+# A netlist takes every clock gate of the kit, the RTL only the one in tb/cells.
+NETLIST_MODELS = $(CELL_MODELS) $(CLOCK_GATE_MODELS) $(sort $(wildcard tb/macros/*.sv))
+
+.PHONY: checks check-scan check-scan-fails check-reset check-reset-rtl check-reset-netlist \
+	check-reset-fails check-targets check-targets-fails equiv-synth equiv-layout equiv-layout-pair
+
+checks: check-scan check-scan-fails check-reset check-reset-fails check-targets check-targets-fails \
+	equiv-synth equiv-layout
+
+# Netlist of the layout
+$(LAYOUT_NETLIST): $(LAYOUT_DEF) scripts/write_netlist.tcl
+	mkdir -p $(@D)
+	DEF=$< NETLIST_OUT=$@ $(PNR) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
+
+# Scan shift
+# $(call scan_shift,NETLIST,FOLDER): traces the chains in the netlist, then
+# shifts a random pattern through each of them.
+scan_shift = mkdir -p $(2); \
+	traced=0; shifted=0; \
+	NETLIST=$(1) PLUSARGS_OUT=$(2)/chains.f $(PNR) scripts/scan_chains.tcl > $(2)/trace.log 2>&1 || traced=1; \
+	grep -E '^(PASS|FAIL)' $(2)/trace.log || true; \
+	timeout 300 $(CHECK_SIM) scan_shift_tb $(NETLIST_SIM_OPTIONS) $(NETLIST_MODELS) $(1) \
+	    tb/scan_shift_tb.sv -f $(2)/chains.f > $(2)/shift.log 2>&1 || shifted=1; \
+	grep -E '^(PASS|FAIL)|SCAN SHIFT' $(2)/shift.log || true; \
+	test $$traced -eq 0 -a $$shifted -eq 0
+
+check-scan: $(LAYOUT_NETLIST) $(CELL_MODELS) $(CLOCK_GATE_MODELS)
+	$(call scan_shift,$(LAYOUT_NETLIST),$(CHECKS_DIR)/scan)
+
+# The middle flop of chain 3 takes SI from its own D net.
+check-scan-fails: $(LAYOUT_NETLIST) $(CELL_MODELS) $(CLOCK_GATE_MODELS)
+	mkdir -p $(CHECKS_DIR)/scan_broken
+	NETLIST=$(LAYOUT_NETLIST) NETLIST_OUT=$(CHECKS_DIR)/scan_broken/$(TOP).v \
+	    $(PNR) tests/cases/break_scan_chain.tcl > $(CHECKS_DIR)/scan_broken/break.log 2>&1
+	if ( $(call scan_shift,$(CHECKS_DIR)/scan_broken/$(TOP).v,$(CHECKS_DIR)/scan_broken) ); then \
+	    echo "scan shift passed a netlist with a broken chain"; exit 1; \
+	fi
+	echo "scan shift failed on the broken chain, as it must"
+
+# Four-state reset
+# $(call reset_x,FILES,FOLDER,OPTIONS): both orders of leaving the power-up reset
+reset_x = mkdir -p $(2); \
+	status=0; \
+	for order in core_first cfg_first; do \
+	    timeout 300 $(CHECK_SIM) reset_x_tb $(3) $(1) tb/reset_x_tb.sv +$$order \
+	        > $(2)/$$order.log 2>&1 || status=1; \
+	    echo "$$order: $$(grep -E 'RESET X (PASS|FAIL)' $(2)/$$order.log || echo 'no verdict')"; \
+	done; \
+	test $$status -eq 0
+
+check-reset: check-reset-rtl check-reset-netlist
+
+check-reset-rtl:
+	$(call reset_x,$(RTL) $(MODELS),$(CHECKS_DIR)/reset/rtl)
+
+check-reset-netlist: $(NETLIST) $(CELL_MODELS) $(CLOCK_GATE_MODELS)
+	$(call reset_x,$(NETLIST_MODELS) $(NETLIST),$(CHECKS_DIR)/reset/netlist,$(NETLIST_SIM_OPTIONS))
+
+# export_valid loses its reset in a copy of the export unit.
+check-reset-fails:
+	tclsh tests/cases/drop_export_valid_reset.tcl rtl/hhd_export.sv $(CHECKS_DIR)/reset_bad/hhd_export.sv
+	if ( $(call reset_x,$(filter-out rtl/hhd_export.sv,$(RTL)) $(CHECKS_DIR)/reset_bad/hhd_export.sv \
+	        $(MODELS),$(CHECKS_DIR)/reset_bad) ); then \
+	    echo "reset check passed an export_valid without reset"; exit 1; \
+	fi
+	echo "reset check failed on export_valid without reset, as it must"
+
+# Targets
+check-targets: $(LAYOUT_DEF)
+	CHECK_DEF=$< $(PNR) scripts/check_targets.tcl 2>&1 | grep -E '^(Layout|PASS|FAIL|check_targets)'
+
+check-targets-fails: $(LAYOUT_DEF)
+	tclsh tests/cases/slvt_heavy_def.tcl $< $(CHECKS_DIR)/targets/slvt_heavy.def
+	if CHECK_DEF=$(CHECKS_DIR)/targets/slvt_heavy.def $(PNR) scripts/check_targets.tcl \
+	        > $(CHECKS_DIR)/targets/slvt_heavy.log 2>&1; then \
+	    echo "target check passed a layout that is half SLVT"; exit 1; \
+	fi
+	grep -E '^FAIL' $(CHECKS_DIR)/targets/slvt_heavy.log
+	echo "target check failed on a layout that is half SLVT, as it must"
+
+# Equivalence with the RTL
+equiv_environment = TOP=$(TOP) TOP_PARAMS="$(TOP_PARAMS)" RTL_FILES="$(RTL)"
+
+equiv-synth: $(NETLIST)
+	$(equiv_environment) $(EQUIV_CHECK) $(CHECKS_DIR)/equiv/synthesized $(NETLIST)
+
+# Scan is stitched in the layout, so scan_en is held at 0 and scan_out is
+# left out.
+equiv-layout: $(LAYOUT_NETLIST) $(NETLIST)
+	$(equiv_environment) $(EQUIV_CHECK) --scan $(CHECKS_DIR)/equiv/layout $(LAYOUT_NETLIST)
+
+# The layout's netlist against the synthesized one, register by register.
+# With equiv-synth this also ties it to the RTL, in a few seconds, for when
+# the direct proof runs out of time.
+equiv-layout-pair: equiv-synth $(LAYOUT_NETLIST)
+	$(equiv_environment) $(EQUIV_CHECK) --golden $(NETLIST) $(CHECKS_DIR)/equiv/layout_pair $(LAYOUT_NETLIST)
