@@ -5,8 +5,11 @@
 SYNTH = gatesyn tools/synth.tcl
 
 # Place and route
-# Runs one OpenROAD Tcl script and exits.
+# Runs one OpenROAD Tcl script and exits. Stages source the router's own
+# commands from the hook folder at named points (run_hook in flow/settings.tcl).
 PNR = laypnr -exit -no_splash -threads $(THREADS)
+PNR_HOOKS := tools/hooks
+export PNR_HOOKS
 
 # Simulation
 SIM = poppy sim --threads $(THREADS) --top $(BENCH_TOP) --seed $(SEED)
