@@ -28,6 +28,7 @@ LOGS := $(BUILD_DIR)/logs
 SYNTH_DIR := $(BUILD_DIR)/synth
 PNR_DIR := $(BUILD_DIR)/pnr
 VIEWS_DIR := $(BUILD_DIR)/views
+VIEW_CORNERS := slow typical fast
 
 # Sources
 RTL := rtl/hhd_pkg.sv $(filter-out rtl/hhd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -117,7 +118,6 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def scripts/def2gds.py $(KIT_READY) |
 	$(PYTHON) scripts/def2gds.py $(PLATFORM_DIR) $< $@ 2>&1 | tee $(LOGS)/gds.log
 
 # Hand-off views, one session a corner
-VIEW_CORNERS := slow typical fast
 VIEW_INPUTS = $(PNR_DIR)/6_final.odb scripts/views.tcl flow/settings.tcl $(SDC_FILES)
 
 $(VIEWS_DIR)/$(TOP).lef: $(VIEW_INPUTS) | $(VIEWS_DIR) $(LOGS)

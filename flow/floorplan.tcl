@@ -102,7 +102,10 @@ if {$channel < $min_channel} {
 }
 set pair_pitch [expr {2 * $counter_width + $channel}]
 set top_tier_y [on_pin_track [expr {$core_ury - $counter_height}]]
-set band_bottom [on_pin_track [expr {$top_tier_y - $counter_height}]]
+# The two tiers keep 0.072 um apart, the M4 spacing to wide metal, because the
+# macros' M4 blockages reach their edges and the router flagged a 0.032 um gap.
+set tier_gap 0.072
+set band_bottom [on_pin_track [expr {$top_tier_y - $counter_height - $tier_gap}]]
 set counter_channels {}
 foreach entry $counters {
   lassign $entry inst row lane bank

@@ -26,6 +26,19 @@ foreach vt {LVT SLVT} {
 }
 lappend slow_libs $lib_dir/$counter_master.lib $lib_dir/$keystore_master.lib
 
+# Fast and typical views for the stages after placement. The macros have a
+# typical view only, which stands in at every corner.
+set fast_libs {}
+set typical_libs {}
+foreach vt {LVT SLVT} {
+  foreach group {INVBUF SIMPLE AO OA SEQ} {
+    lappend fast_libs [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib] 0]
+    lappend typical_libs [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib] 0]
+  }
+}
+lappend fast_libs $lib_dir/$counter_master.lib $lib_dir/$keystore_master.lib
+lappend typical_libs $lib_dir/$counter_master.lib $lib_dir/$keystore_master.lib
+
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL*}
@@ -56,10 +69,32 @@ set sync_first_stage {sync[^/]*[./]stage1}
 # Placement
 set place_density 0.68
 
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+
+# Timing repair after the tree
+set setup_margin 10
+set hold_margin 3
+
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
 set signal_top_layer M7
+set routing_adjustment 0.25
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# Finish
+# Each flavor needs its own fill, because a gap takes the implant of its neighbours.
+set fill_cells {}
+foreach flavor {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
 
 # Scan twin of a plain flop: same drive and flavor, QN only
 proc scan_twin_name {master_name} {
@@ -74,9 +109,20 @@ if {[info exists ::settings_only]} {
 }
 
 # Design
+# A stage that sets timing_corners (slow, fast, typical) before sourcing this
+# file is timed at each of them. The others see the slow corner alone.
 set_thread_count $threads
-foreach lib $slow_libs {
-  read_liberty $lib
+if {[info exists ::timing_corners]} {
+  define_corners {*}$::timing_corners
+  foreach corner $::timing_corners {
+    foreach lib [set ${corner}_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
 }
 if {[info exists ::env(IN_DB)] && $::env(IN_DB) ne ""} {
   read_db $::env(IN_DB)
@@ -103,6 +149,51 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+# Tool hooks
+# A stage sources the router's own additions at named points, when the build
+# gives a hook folder. Without one the stages run on plain OpenROAD commands.
+proc run_hook {name} {
+  if {![info exists ::env(PNR_HOOKS)]} {
+    return
+  }
+  set path [file join $::env(PNR_HOOKS) $name.tcl]
+  if {[file exists $path]} {
+    uplevel #0 [list source $path]
+  }
+}
+
+# Stage figures: setup at the slow corner, hold at the fast one, cells, SLVT
+# share and the clock tree, on one line each for the run records
+proc report_stage_figures {stage} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}
+        || [string match DECAP* [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set setup_corner [lindex [sta::corners] 0]
+  set hold_corner [sta::find_corner fast]
+  if {$hold_corner eq "NULL" || $hold_corner eq ""} {
+    set hold_corner $setup_corner
+  }
+  puts [format "Stage %s: setup WNS %.1f TNS %.1f ps (%s), hold WNS %.1f TNS %.1f ps (%s)" $stage \
+    [worst_slack -max -corner [$setup_corner name]] [total_negative_slack -max -corner [$setup_corner name]] \
+    [$setup_corner name] [worst_slack -min -corner [$hold_corner name]] \
+    [total_negative_slack -min -corner [$hold_corner name]] [$hold_corner name]]
+  puts [format "Stage %s: %d cells without taps and fill, %d SLVT (%.1f%%)" $stage $cells $slvt \
+    [expr {100.0 * $slvt / $cells}]]
+  report_design_area
+  report_clock_latency
+  report_clock_skew
+}
 
 # Routing layers, once the floorplan has tracks
 if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {

@@ -1,0 +1,41 @@
+# Routing: global route, repair on its wires, detailed route
+
+set ::clock_tree_built 1
+set timing_corners {slow fast}
+source [file join [file dirname [info script]] settings.tcl]
+
+set_propagated_clock [all_clocks]
+set pnr_dir [file dirname $::env(OUT_DB)]
+
+# Global route
+# The stage stops here on any overflow, because detailed routing would only
+# turn it into DRC markers.
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -congestion_report_file $pnr_dir/6_groute_congestion.rpt
+estimate_parasitics -global_routing
+report_stage_figures groute_built
+
+# Repair on global routes
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage_figures groute
+run_hook stage_reports
+write_db $pnr_dir/6_groute.odb
+
+# Antennas
+# The kit's LEF has no antenna rules, so this is a check only.
+check_antennas -report_file $pnr_dir/6_antenna.rpt
+
+# Detailed route
+detailed_route -output_drc $pnr_dir/6_route_drc.rpt -verbose 1
+run_hook route_repair
+check_antennas -report_file $pnr_dir/6_antenna.rpt
+
+write_db $::env(OUT_DB)
