@@ -55,7 +55,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=same_column",
+      "+test=same_key",
+      "+test=epoch_edge",
+      "+test=lost_keys",
+      "+test=stalls",
+      "+test=reseed",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=overrun",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -96,11 +96,3 @@ scheme = "qualified"
 from = ["u_regs.read_hold"]
 modes = ["func"]
 reason = "held on the core side from the acknowledge until the request falls; captured only when the synchronized acknowledge rises"
-
-# In shift mode every flop shifts its chain on its own clock, and chain 15
-# holds only cfg_clk flops, so no chain crosses a clock.
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n", "u_regs.u_cfg_port.request", "u_regs.acknowledge", "u_regs.u_cfg_port.address", "u_regs.u_cfg_port.write_data", "u_regs.u_cfg_port.write_enable", "u_regs.read_hold"]
-modes = ["shift"]
-reason = "scan shift: the functional crossings are not exercised and the chains keep to one clock each"
