@@ -2,12 +2,14 @@
 
 SIGNOFF_CONFIG := signoff/lucuma_hhd.toml
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+LAYOUT_CHECKS ?= constrained,exceptions,sdc,macros,grid,routing,slack
 CI_LOG := $(LOGS)/ci_summary.txt
 
-.PHONY: function check-floorplan check-floorplan-fails early ci
+.PHONY: function layout-checks check-floorplan check-floorplan-fails early ci
 
-# Testbench, lock and design description, judged by the sign-off command
+# Testbench, coverage, mutants, lock and design description, judged by the
+# sign-off command
 function: | $(LOGS)
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function -j $(THREADS)
 
@@ -26,8 +28,16 @@ check-floorplan-fails: $(PNR_DIR)/4_place.def
 early: $(PNR_DIR)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/4_place.def --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
+# The routed layout: unconstrained endpoints, constraints that match nothing,
+# illegal macros, unconnected supplies, unrouted nets, router markers and
+# negative slack, each failing unless signoff/pending lists it
+layout-checks: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/layout -j $(THREADS)
+
 # Every step runs, and the summary counts them.
-CI_STEPS := function place check-floorplan check-floorplan-fails early
+CI_STEPS := function finish gds check-floorplan check-floorplan-fails early layout-checks \
+	check-scan check-scan-fails check-reset check-reset-fails check-targets check-targets-fails \
+	equiv-layout
 
 ci: | $(LOGS)
 	: > $(CI_LOG)
@@ -43,3 +53,9 @@ ci: | $(LOGS)
 	failed=$$(grep -c '^FAIL' $(CI_LOG) || true); \
 	echo "$$passed passed, $$failed failed"; \
 	test "$$failed" -eq 0
+
+# Whole sign-off from a clean checkout: every stage to GDS, the ECO stage, the
+# hand-off views, the project's own checks, then the sign-off command
+.PHONY: signoff
+signoff: gds eco views check-floorplan checks
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/lucuma_hhd
