@@ -61,6 +61,29 @@ column.
      - -
      - `r03_early_sdc`_
 
+   * - R5
+     - 1fc2f77
+     - GDS
+     - +27.6
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 16,523
+     - `r04_route`_
+   * - S1
+     - 1fc2f77, R5's layout
+     - whole sign-off
+     - +39.9
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 16,523
+     - `r05_first_signoff`_
+
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_shadow_read: r02_shadow_read.rst
 .. _r03_early_sdc: r03_early_sdc.rst
+.. _r04_route: r04_route.rst
+.. _r05_first_signoff: r05_first_signoff.rst
