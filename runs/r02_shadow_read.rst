@@ -20,14 +20,14 @@ they now count registered events.
 
 R3, after the change:
 
-=========================  ==========  ==========
-Figure                     R2          R3
-=========================  ==========  ==========
-WNS (ps)                   -60.5       -28.1
-TNS (ps)                   -569.2      -87.7
-Worst path                 shadow read estimator to tracker
-Synthesized cells          80,803      81,988
-=========================  ==========  ==========
+=========================  =============  ====================
+Figure                     R2             R3
+=========================  =============  ====================
+WNS (ps)                   -60.5          -28.1
+TNS (ps)                   -569.2         -87.7
+Worst path                 shadow read    estimator to tracker
+Synthesized cells          80,803         81,988
+=========================  =============  ====================
 
 R3 ran on the shadow-read change alone. The remaining misses in R3 are the
 estimator's median into the tracker input registers (-28.1 ps), export_ready
