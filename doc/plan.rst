@@ -695,8 +695,9 @@ Total                                                                 405
 Margin against 710                                                    305
 ====================================================================  ======
 
-The macro clock pins hang on the register tree at the depth of the R1 and R2
-flops, so no skew term enters. The margin is what lets the bank mux share the
+The macro clock pins hang on the register tree one level above the leaf
+buffers of the R1 and R2 flops, which gives them about the flops' arrival, so
+no large skew term enters. The margin is what lets the bank mux share the
 cycle with the read, and it covers the wire from the macro pins to the channel.
 
 Row update loop
@@ -951,11 +952,13 @@ macros, on M4 to M7. About 10,700 of the flops sit behind the clock gates: the
 tracker shadows (4,704), the write queues (3,052), the key window (1,664) and the
 staging and active copies of the registers (1,272). A counter macro's ``rclk``
 and ``wclk`` are both tied to ``clk`` and load 25 fF each. Each macro therefore
-gets a leaf buffer of its own, hung on the register tree at the depth of its
-lane's R1 and R2 flops. That holds the 60 ps clock-slew limit and keeps the
-macros off a separate, early tree, which would cost hold buffers (DR-11). The
-key-store macros get the same treatment at the depth of the key-store port
-flops.
+gets a leaf buffer of its own, hung on the register tree one level above the
+leaf buffers of its lane's R1 and R2 flops. Hung at the same depth as those
+leaf buffers, the macros were clocked 30 to 40 ps after their capture flops,
+which gave 606 macro inputs a hold miss (run R5); one level up they arrive
+with the flops. That holds the 60 ps clock-slew limit and keeps the macros off
+a separate, early tree, which would cost hold buffers (DR-11). The key-store
+macros get the same treatment beside the key-store port flops.
 
 Clock gates are the kit's ICG behind ``hhd_clock_gate``, with ``scan_en`` on the
 test enable, so every gate is open in shift mode. A gate's enable is timed
