@@ -1029,11 +1029,11 @@ Power grid
 Layer     Use                       Width (um)  Pitch (um)  Notes
 ========  ========================  ==========  ==========  ===================================
 M1, M2    rails                     0.018       0.54        on the cell rows
-M5        straps                    0.12        5.4         also at 2.16 um pitch over each macro
+M5        straps                    0.12        5.4         1.08 over each counter macro
 M6        straps                    0.288       5.4
-M7        sparse straps             0.544       21.6
-M8        power only                1.6         21.6
-M9        power only, supply pins   1.6         21.6
+M7        straps                    0.544       10.8        4.32 over each counter macro
+M8        power only                1.6         5.4
+M9        power only, supply pins   2.0         10.8        every strap is a block pin
 ========  ========================  ==========  ==========  ===================================
 
 Signals use M1 to M7, and the router routes them on M2 to M7. The macros' M4
@@ -1044,9 +1044,20 @@ because the generated ones stand closer than the V6, V7 and V8 spacing rules
 allow.
 
 Static IR drop must stay within 3% per rail. The drop analysis adds 1.5 mW per
-64x64 macro and 2.0 mW per 256x64 macro, 18 x 1.5 + 2 x 2.0 = 31 mW in all, to
-the cell power from the sustained workload's activity. The grid's connectivity
-is checked at the power-grid stage. The drop has not been analysed yet.
+64x64 macro and 2.0 mW per 256x64 macro to the power from the sustained
+workload's activity. The macros' own Liberty views also carry internal power,
+7.33 mW for a counter macro at 1.36 GHz and 3.66 mW for a key-store macro, so
+a counter macro draws about 9 mW, or 12.8 mA. The 20 macros take 173 of the
+219 mW on 16% of the die, and the grid is built for that current density.
+
+With M7 at 21.6 um, M8 and M9 at 21.6 um and three or four M5 straps over
+each counter macro, the drop was 5.72% on VDD (run S1), worst under the macros.
+Taking the resistance of one group of layers out at a time showed every layer
+from M5 up in the path, M6 and its vias the most. The macros now get denser M5
+straps and M7 straps of their own up to M8, and the core M7, M8 and M9 are
+denser, which gave 1.49% on VDD and 1.44% on VSS (run R6). M7 over the macros
+carried little signal before, so the straps there cost no routing. Power and
+drop rest on typical-only macro views and are estimates.
 
 Verification
 ------------

@@ -82,8 +82,20 @@ column.
      - 16,523
      - `r05_first_signoff`_
 
+   * - R6
+     - 94e3c97
+     - GDS, with power and IR checks
+     - +73.3
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - -
+     - `r06_power_grid`_
+
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_shadow_read: r02_shadow_read.rst
 .. _r03_early_sdc: r03_early_sdc.rst
 .. _r04_route: r04_route.rst
 .. _r05_first_signoff: r05_first_signoff.rst
+.. _r06_power_grid: r06_power_grid.rst
