@@ -207,9 +207,13 @@ foreach inst $macros {
     if {[pin_side $inst] ne $wanted} {
       lappend orient_faults "$name pins [pin_side $inst]"
     }
+    # Bank 1 is flush with the core's north edge. Bank 0 sits just below it,
+    # up to 0.2 um lower for the M4 spacing between the tiers and pin-track
+    # snapping.
     lassign [box_um [$inst getBBox]] x1 y1 x2 y2
     set top [expr {$bank == 1 ? $core_ury : $core_ury - ($y2 - $y1)}]
-    if {abs($y2 - $top) > 0.1} {
+    set gap [expr {$bank == 1 ? 0.1 : 0.2}]
+    if {$y2 > $top + 0.1 || $y2 < $top - $gap} {
       lappend orient_faults "$name top at $y2"
     }
   } else {
