@@ -126,6 +126,22 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEW_INPUTS) | $(VIEWS_DIR) $(LOGS)
 $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEW_INPUTS) | $(VIEWS_DIR) $(LOGS)
 	IN_DB=$< VIEW=$* VIEWS_DIR=$(VIEWS_DIR) $(PNR) scripts/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
 
+# Hand-off set for chip integration
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+SPEF_CORNERS := slow typical fast
+
+.PHONY: handoff
+handoff: $(PNR_DIR)/6_final.gds views
+	mkdir -p $(HANDOFF_DIR)
+	cp $(PNR_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(PNR_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(PNR_DIR)/6_final.sdc $(HANDOFF_DIR)/$(TOP).sdc
+	cp $(SDC_FUNC) $(SDC_SHIFT) constraints/common.sdc $(HANDOFF_DIR)/
+	cp $(VIEWS_DIR)/$(TOP).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib) $(HANDOFF_DIR)/
+	for corner in $(SPEF_CORNERS); do \
+	    cp $(PNR_DIR)/6_final_$$corner.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; \
+	done
+
 # Checks
 lint:
 	$(LINT) $(RTL)

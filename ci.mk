@@ -57,5 +57,5 @@ ci: | $(LOGS)
 # Whole sign-off from a clean checkout: every stage to GDS, the ECO stage, the
 # hand-off views, the project's own checks, then the sign-off command
 .PHONY: signoff
-signoff: gds eco views check-floorplan checks
+signoff: handoff eco check-floorplan checks
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/lucuma_hhd
