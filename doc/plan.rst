@@ -1079,6 +1079,37 @@ orientation, routing layers and scan chains. A test input swaps two digest pins
 in a placed DEF, which the check must reject. The sign-off configuration
 covers both modes with the project's macro models.
 
-Not yet written: the scan shift simulation through every chain, the four-state
-reset simulation, the equivalence step in the Makefile, and the clock tree,
-routing and finishing stages.
+Beside the sign-off command, the project's own checks are a scan shift
+simulation of the routed netlist through all 16 chains, a four-state reset
+simulation of the RTL and the synthesized netlist in which ``export_valid``,
+``cfg_ack`` and ``cfg_rdata`` must be known after each reset, the SLVT share
+of the final layout, and equivalence proofs of the synthesized and the final
+netlist against the RTL. Each of the first three was seen to fail on a bad
+input made by its generator in ``tests/cases``: a chain with one scan input
+moved, an export valid flop without its reset, and a layout with half its
+logic cells in SLVT.
+
+Weaknesses
+~~~~~~~~~~
+
+- Three mutants survive, and we found no stimulus within the specification
+  that shows them at the ports. A clock gate of one seed staging word clocked
+  on the falling edge captures the same value, because nothing reads the word
+  in the half cycle between. The key store's metadata delay taking one stage's
+  bits in the first cycle of a reset is undone from the second cycle on, and
+  every reset lasts at least four cycles. The core-side acknowledge reset to 1
+  under a configuration reset never reaches ``cfg_ack``, which the
+  configuration side holds low until after the core side has dropped it. A
+  configuration reset shorter than a ``cfg_clk`` cycle would show the last one,
+  but the interface specification does not define such a pulse.
+- The export's first cycle is seen only through its effect on queue drops,
+  and the clearing of the lost marks at an epoch start cannot be seen at the
+  ports, because every valid entry's own insert sets or clears its mark first.
+- Register reads during traffic are checked against any model value within the
+  window between request and acknowledge, since the core's access cycle is not
+  visible at the ports.
+- Not exercised by the testbench: a commit before epoch 0 whose epoch 0 starts
+  within four cycles of the core's write, a request held high through the end
+  of a configuration reset, and counter wrap.
+- Scan is checked by shifting through every chain. No test patterns were
+  generated, so fault coverage is not known.
