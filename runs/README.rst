@@ -93,9 +93,21 @@ column.
      - -
      - `r06_power_grid`_
 
+   * - S2
+     - ebc64cf, R6's layout
+     - whole sign-off, PASS
+     - +81.4
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 16,288
+     - `r07_signoff_pass`_
+
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_shadow_read: r02_shadow_read.rst
 .. _r03_early_sdc: r03_early_sdc.rst
 .. _r04_route: r04_route.rst
 .. _r05_first_signoff: r05_first_signoff.rst
 .. _r06_power_grid: r06_power_grid.rst
+.. _r07_signoff_pass: r07_signoff_pass.rst
