@@ -11,38 +11,35 @@ four pipelines and needs one instance per pipeline.
 The block is one flat hard macro, top module ``lucuma_hhd``, on ASAP7 with the
 new memory release. It is built with ``LEVELS`` = 6 (readable in the PARAMS
 register) and holds 20 SRAM macros: 18 ``fakeregfile_64x64`` and two
-``fakeram_256x64``. The current layout has a core of 227.99 x 142.56 um and a
-die of 232.31 x 146.88 um. These figures follow the netlist until the outline
-is frozen. The port behaviour is specified in the interface specification, and
+``fakeram_256x64``. The outline, frozen with the RTL, is a core of
+227.99 x 142.56 um and a die of 232.31 x 146.88 um. The port behaviour is specified in the interface specification, and
 the design in the design plan.
 
-The block is not signed off. Its layout has reached placement only (see Open
-items).
+The block is signed off: the sign-off command gave SIGNOFF PASS on the layout
+of run S2 (see the runs table). The open items below say what that rests on.
 
 Views
 -----
 
-=========================  ============  ================================  ==========================
-View                       Make target   File                              State
-=========================  ============  ================================  ==========================
-Synthesized netlist        ``synth``     ``build/synth/lucuma_hhd.v``      built, no scan chains
-Placed layout (DEF)        ``place``     ``build/pnr/4_place.def``         built, with scan chains
-SDC                        none          ``constraints/func.sdc``,         source files
-                                         ``constraints/shift.sdc``
-GDS                        not yet       ``build/pnr/6_final.gds``         needs routing
-LEF abstract               not yet                                         needs routing
-Liberty timing model       not yet                                         needs routing
-Routed netlist             not yet                                         needs routing
-SPEF                       not yet                                         needs routing
-=========================  ============  ================================  ==========================
+==========================  ============  ==============================================
+View                        Make target   File
+==========================  ============  ==============================================
+GDS                         ``gds``       ``build/pnr/6_final.gds``
+Routed netlist              ``finish``    ``build/pnr/6_final.v``
+SPEF, slow, typical, fast   ``finish``    ``build/pnr/6_final_CORNER.spef``
+SDC as used by the layout   ``finish``    ``build/pnr/6_final.sdc``
+SDC by mode                 none          ``constraints/func.sdc``, ``constraints/shift.sdc``
+LEF abstract                ``views``     ``build/views/lucuma_hhd.lef``
+Liberty timing model        ``views``     ``build/views/lucuma_hhd_CORNER.lib``
+Synthesized netlist         ``synth``     ``build/synth/lucuma_hhd.v``
+==========================  ============  ==============================================
 
-``make`` alone runs the flow through placement. GDS, LEF, Liberty, the routed
-netlist and SPEF are produced only once the flow reaches routing, and the clock
-tree, routing and finishing stages are not yet in the Makefile. The GDS path
-above is where the sign-off configuration expects it. The synthesized netlist
-has plain flops and tied-off ``scan_out`` ports, because the layout swaps in the
-scan flops and stitches the chains, so only a netlist written by the layout
-carries the chains.
+``make handoff`` builds all of these and copies them into ``build/handoff``.
+The Liberty models are written one corner per session from an SDC without the
+driving cells, so that the port driver is not counted twice at the top. The
+synthesized netlist has plain flops and tied-off ``scan_out`` ports, because
+the layout swaps in the scan flops and stitches the chains, so only the routed
+netlist carries the chains.
 
 Both SDC files read ``constraints/common.sdc``, which sources the sign-off
 command's helper ``/opt/signoff/sdc.tcl`` for its ``at_mean_arrival`` procedure.
@@ -165,7 +162,7 @@ The constraints are in ``constraints/``, one file per mode with a common part:
      - Contents
    * - ``func``
      - ``clk`` at 735 ps and ``cfg_clk`` at 5 ns with their uncertainties,
-       ``scan_en`` held at 0, the common part, and zero delays on the scan ports
+       ``scan_en`` held at 0, the common part, and nominal 100 ps delays on the scan ports
    * - ``shift``
      - both clocks at 10 ns with 150 ps setup uncertainty, ``scan_en`` held at 1,
        the common part, and 2 ns scan input and output delays, chain 15 against
@@ -201,7 +198,7 @@ Every exception has its reason:
      - The cells get 5% on-chip variation. The macros have a typical view only,
        so their delays get twice that.
 
-The zero scan-port delays in functional mode exist because the layout reads the
+The nominal scan-port delays in functional mode exist because the layout reads the
 functional file with ``scan_en`` free, so that the shift paths are buffered and
 repaired for hold with the rest. Sign-off times functional mode with ``scan_en``
 at 0.
@@ -210,15 +207,18 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, with its supply pins on M9.
-The grid has rails on M1 and M2, straps on M5 and M6, sparse straps on M7, and
-straps on M8 and M9, which carry power only. Signals use M1 to M7. The chip
-connects its own grid to the block's M9 straps, which run at a 21.6 um pitch.
+The grid has rails on M1 and M2, straps on M5, M6 and M7, and dense straps on
+M8 and M9, which carry power only. Signals use M1 to M7. The chip connects its
+own grid to the block's M9 straps, 2 um wide at a 10.8 um pitch, each of which
+is a block pin.
 
 Static IR drop within the block must stay within 3% per rail. A chip that adds
 its own drop above the block must share the limit between the two levels,
-since the drops add. The block's analysis counts 1.5 mW for each 64x64 macro
-and 2.0 mW for each 256x64 macro, 31 mW in all, on top of the cells. The drop
-has not been analysed yet.
+since the drops add. The block's analysis adds 1.5 mW for each 64x64 macro
+and 2.0 mW for each 256x64 macro to the power from the workload, which already
+includes the macros' own Liberty power. With ideal supplies on the M9 pins the
+drop is 1.49% on VDD and 1.44% on VSS at 218.7 mW (run S2), so a chip grid
+may take up to about 1.5% of its own.
 
 Scan
 ----
@@ -244,20 +244,13 @@ order change with every layout.
 Open items
 ----------
 
-The design is not signed off, and the layout has reached placement only.
-
-- The current placement, with ideal clocks and estimated wires, ends at
-  -28.09 ps WNS and -87.65 ps TNS. The worst paths run from the estimator's
-  median into the trackers and from ``export_ready`` into the export's read
-  counter. The RTL has since taken ``export_ready`` off that counter, and no
-  layout run has checked the change yet.
-- The clock tree, routing, finishing, extraction, static IR drop, DRC and LVS
-  have not been run, and the Makefile has no targets for them or for the
-  hand-off views yet.
-- Equivalence between the netlist and the RTL has not been run.
-- The scan shift simulation and the four-state reset simulation are not written
-  yet.
-- The outline, pin positions and chain lengths given here come from the current
-  run and will change until the outline is frozen.
-- All timing through the SRAM macros rests on their typical-only views and is an
-  estimate.
+- Hold at the fast corner passes by 1.3 ps. A later change to the layout will
+  need hold repair again.
+- All timing and power through the SRAM macros rest on their typical-only
+  views and are estimates.
+- The sign-off DRC ran the flow's KLayout deck on 72 of the die's 360
+  windows, and LVS traced metal to pins without device extraction, since the
+  kit has no sign-off decks.
+- The LEF and Liberty views have not been checked in a parent design.
+- The chains are stitched by location, so their order changes with every
+  layout. No test patterns have been generated.

@@ -619,7 +619,8 @@ Levels  Cells      Against 84,000
 
 A level costs about 9,200 cells (9,356 from 8 to 7 and 9,112 from 7 to 6), so 6
 is the only count near 84,000, and this release uses it. The netlist of the
-current run has 81,988 cells, 23,640 of them flops, and 77 clock gates.
+signed-off build (run S2) has 82,096 cells, 23,641 of them flops, and 77
+clock gates.
 
 Placement adds taps, end caps and repair buffers, which the size check does not
 count. In a trial placement at 8 levels, 101,001 synthesized cells became
@@ -675,8 +676,8 @@ The budgets are for SS (0.63 V, 100 C). A register-to-register path has
 735 - 25 = 710 ps of the period after the setup uncertainty. We count about
 40 ps per logic level for LVT cells at fan-out up to four, which is what the
 synthesis paths show, and 25 ps of flop setup. Entries marked (est.) are
-estimates of that kind. Layout figures below are from the current run at
-placement, with ideal clocks, estimated wires and the 5% derate.
+estimates of that kind. Layout figures below are from placement run R3, with
+ideal clocks, estimated wires and the 5% derate, unless a run is named.
 
 Row read path
 ~~~~~~~~~~~~~
@@ -809,12 +810,13 @@ driver and 5 fF load.
 Placement timing
 ~~~~~~~~~~~~~~~~
 
-The current run ends placement at -28.09 ps WNS and -87.65 ps TNS. The worst
-path runs from the stage-9 median registers into a tracker's ``s10_est``
-(-28.1 ps), across the middle of the block to the trackers, which are spread
-out. The ``export_ready`` path to the read counter follows at -10.6 ps. The RTL
-has since moved that counter onto a registered copy of ``export_done``, and no
-layout run has checked the change yet.
+Run R3 ended placement at -28.09 ps WNS and -87.65 ps TNS. The worst path
+ran from the stage-9 median registers into a tracker's ``s10_est`` (-28.1 ps),
+across the middle of the block to the trackers, which are spread out. The
+``export_ready`` path to the read counter followed at -10.6 ps, and the RTL
+then moved that counter onto a registered copy of ``export_done``. After the
+clock tree and repair, the routed layout of run S2 meets setup by 81.4 ps at
+SS and hold by 1.3 ps at FF on extracted wires.
 
 Floorplan
 ---------
@@ -831,7 +833,7 @@ its scan twin's size, because the scan flops go in after the floorplan (DR-9):
    core width  = sqrt(core area * 1.6), rounded up to the 0.054 um site
    core height = core area / core width, rounded up to two rows (0.54 um)
 
-The current run gives:
+Run R3 gives:
 
 ==================================================  ===================
 Quantity                                            Value
@@ -964,17 +966,18 @@ Clock gates are the kit's ICG behind ``hhd_clock_gate``, with ``scan_en`` on the
 test enable, so every gate is open in shift mode. A gate's enable is timed
 against the clock at the gate, which arrives earlier than at the leaves, so the
 enable paths lose the tree depth below the gate once the tree is built. The
-placement figures above, with ideal clocks, do not show this yet.
+placement figures above, with ideal clocks, do not show this, and the
+routed figures of run S2 include it.
 
 ``cfg_clk`` drives the 81 flops of the configuration side from its west pin,
-next to ``clk``. The clock tree stage is not yet in the flow, and this section is
-the plan that it follows.
+next to ``clk``. In run S2 the ``clk`` tree has 253 ps of latency and 31.1 ps
+of skew at SS, with 24.7 ps of clock slew at TT.
 
 Scan
 ~~~~
 
 The layout swaps every DFFHQNx1 to x3 for its scan twin SDFHx1 to x3 after the
-floorplan (23,640 flops in the current run), and stitches 16 chains by location
+floorplan (23,641 flops in run S2), and stitches 16 chains by location
 after global placement. Chains 0 to 14 share the ``clk`` flops, 1,570 or 1,571
 each. Each covers a horizontal band of the core, running east along the lower
 half of the band and back west along its upper half, so both ends lie near the
