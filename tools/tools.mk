@@ -21,3 +21,12 @@ EQUIV = eqcheck --config
 # The cell and macro models are read as trusted files and not judged.
 LINT = gatesyn lint --rules chip --threads $(THREADS) --top $(TOP) \
 	$(addprefix -G ,$(TOP_PARAMS)) $(addprefix --ours ,$(MODELS))
+
+# Presence of every tool command the build calls
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+
+.PHONY: tools-present
+tools-present:
+	for tool in $(TOOL_COMMANDS); do \
+	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
