@@ -17,11 +17,16 @@ function: | $(LOGS)
 check-floorplan: $(PNR_DIR)/4_place.def
 	openroad -exit -no_splash scripts/check_floorplan.tcl
 
-# The same check on a placed DEF with two digest pins swapped must fail.
+# The same check must fail on a placed DEF with two digest pins swapped, and
+# on one whose die differs from the frozen outline.
 check-floorplan-fails: $(PNR_DIR)/4_place.def
 	python3 tests/cases/swap_digest_pins.py $(PNR_DIR)/4_place.def $(PNR_DIR)/bad_pins.def
 	if CHECK_DEF=$(PNR_DIR)/bad_pins.def openroad -exit -no_splash scripts/check_floorplan.tcl; then \
 	    echo "check_floorplan passed a DEF with swapped digest pins"; exit 1; \
+	fi
+	python3 tests/cases/grow_die.py $(PNR_DIR)/4_place.def $(PNR_DIR)/bad_die.def
+	if CHECK_DEF=$(PNR_DIR)/bad_die.def openroad -exit -no_splash scripts/check_floorplan.tcl; then \
+	    echo "check_floorplan passed a DEF with a wider die"; exit 1; \
 	fi
 
 # Constraints and taps before routing

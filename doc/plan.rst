@@ -824,8 +824,15 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is computed from the synthesized netlist with every flop counted at
-its scan twin's size, because the scan flops go in after the floorplan (DR-9):
+The outline was frozen with the RTL and is written into the floorplan
+settings as fixed figures: a die of 232.308 x 146.88 um and a core from
+(2.16, 2.16) to (230.148, 144.72) um. A later netlist therefore keeps the die,
+and the floorplan check fails on any layout whose die or core differs from it.
+The check reports the utilization at placement start against this outline.
+
+The frozen figures were derived from the synthesized netlist with every flop
+counted at its scan twin's size, because the scan flops go in after the
+floorplan (DR-9):
 
 .. code-block:: text
 
@@ -849,8 +856,8 @@ Die, with a 2.16 um margin on each side             232.31 x 146.88 um
 ==================================================  ===================
 
 The scan swap costs 0.073 um2 a flop (DFFHQNx1 to SDFHx1), 1,723 um2 in all.
-These figures come from the floorplan stage's log and the synthesis report, and
-they move with every netlist. After placement, with taps and repair buffers,
+These figures come from the floorplan stage's log and the synthesis report of
+run R3. After placement, with taps and repair buffers,
 the utilization reads 65.0%.
 
 Macro band

@@ -30,29 +30,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Outline
-foreach lib [$db getLibs] {
-  set site_object [$lib findSite $site]
-  if {$site_object ne "NULL"} {
-    break
-  }
-}
-set site_width [um [$site_object getWidth]]
-set row_height [um [$site_object getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {sqrt($core_area * $core_aspect)}]
-set core_height [expr {$core_area / $core_width}]
-# The rails repeat every two rows, so the height is an even number of rows.
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
-set core_llx $core_margin
-set core_lly $core_margin
-set core_urx [expr {$core_llx + $core_width}]
-set core_ury [expr {$core_lly + $core_height}]
-
-initialize_floorplan -site $site \
-  -die_area [list 0 0 [expr {$core_urx + $core_margin}] [expr {$core_ury + $core_margin}]] \
-  -core_area [list $core_llx $core_lly $core_urx $core_ury]
+# Outline, frozen
+lassign $core_area core_llx core_lly core_urx core_ury
+set core_width [expr {$core_urx - $core_llx}]
+set core_height [expr {$core_ury - $core_lly}]
+initialize_floorplan -site $site -die_area $die_area -core_area $core_area
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -44,9 +44,14 @@ set tap_master TAPCELL_ASAP7_75t_L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL*}
 
 # Floorplan
+# The outline was frozen with the RTL. It came from the scan-swapped
+# synthesized area at 63% utilization and 1.6:1 (design plan, Floorplan), and
+# stays fixed however the netlist changes after the freeze.
+set die_area {0 0 232.308 146.88}
+set core_area {2.16 2.16 230.148 144.72}
+# Targets that the floorplan check holds the placed design to
 set core_utilization 0.63
 set core_aspect 1.6
-set core_margin 2.16
 set macro_halo 2.0
 # A row segment under 14 um beside a macro gets no tap, so a channel must
 # hold that much row between the halos.

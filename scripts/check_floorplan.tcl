@@ -35,7 +35,20 @@ proc box_um {box} {
   return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / $::dbu}}]
 }
 
-# Utilization at placement start
+# Outline frozen with the RTL
+set die_found [box_um $die]
+set core_found [box_um $core]
+set outline_moved 0
+foreach found [concat $die_found $core_found] wanted [concat $die_area $core_area] {
+  if {abs($found - $wanted) > 0.5 / $dbu} {
+    set outline_moved 1
+  }
+}
+result outline [expr {!$outline_moved}] \
+  [format "die %s, core %s um; frozen die %s, core %s um" [lmap value $die_found {format %.3f $value}] \
+    [lmap value $core_found {format %.3f $value}] $die_area $core_area]
+
+# Utilization at placement start, against the frozen outline
 # Cells that placement added (SOURCE TIMING) and taps (SOURCE DIST) are left
 # out, which gives the scan-swapped netlist that the outline was sized for.
 set cell_area 0.0
