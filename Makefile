@@ -6,6 +6,10 @@ SHELL := bash
 .SUFFIXES:
 
 THREADS ?= 4
+# Synthesis and layout results depend on their thread count, so synthesis,
+# every layout stage, lint and equivalence run with eight threads whatever the
+# command line gives. THREADS serves the simulator and the sign-off command.
+override FLOW_THREADS := 8
 LEVELS ?= 6
 SEED ?= 1
 BENCH_TESTS ?= workload
@@ -40,7 +44,7 @@ SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/common.sdc /opt/signoff/sdc.tc
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 # Layout stages read these from their environment.
-export PLATFORM_DIR BUILD_DIR NETLIST SDC_FUNC SDC_SHIFT THREADS
+export PLATFORM_DIR BUILD_DIR NETLIST SDC_FUNC SDC_SHIFT FLOW_THREADS
 
 .PHONY: all kit synth floorplan scan pdn place cts route finish gds views eco lint bench clean FORCE
 all: place
@@ -78,7 +82,7 @@ $(KIT_READY): $(STAMPS)/kit.sum
 SYNTH_INPUTS = $(STAMPS)/kit.sum tools/synth.tcl $(RTL) $(SDC_FUNC) constraints/common.sdc /opt/signoff/sdc.tcl
 
 $(STAMPS)/synth.sum: FORCE $(KIT_READY) | $(STAMPS)
-	@scripts/stamp.sh $@ --text "$(SYNTH) $(TOP_PARAMS)" $(SYNTH_INPUTS)
+	@scripts/stamp.sh $@ --text "$(SYNTH) $(TOP_PARAMS) $(FLOW_THREADS)" $(SYNTH_INPUTS)
 
 $(NETLIST) $(SYNTH_DIR)/report.txt &: $(STAMPS)/synth.sum | $(SYNTH_DIR) $(LOGS)
 	TOP=$(TOP) TOP_PARAMS="$(TOP_PARAMS)" RTL_FILES="$(RTL)" SYNTH_DIR=$(SYNTH_DIR) \

@@ -4,7 +4,7 @@
 set platform_dir $::env(PLATFORM_DIR)
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 set design_top lucuma_hhd
-set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # Kit views at the slow corner
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
