@@ -5,7 +5,7 @@
 #   tools/equiv.sh --golden GOLDEN.v WORK_DIR CANDIDATE.v     against a netlist
 #
 # The environment gives TOP, TOP_PARAMS, RTL_FILES, PLATFORM_DIR, SDC_FUNC,
-# THREADS and NETLIST (the flow's synthesized netlist). --scan marks a
+# FLOW_THREADS and NETLIST (the flow's synthesized netlist). --scan marks a
 # candidate with stitched chains. Against a netlist, scan_out is left out of
 # both and registers are paired by name. Only a proof passes.
 set -euo pipefail
@@ -118,7 +118,7 @@ liberty=$(printf "'%s', " "${libs[@]}")
 sed -e "s|@TOP@|$TOP|g" \
     -e "s|@LIBERTY@|${liberty%, }|" \
     -e "s|@GOLDEN_X@|${golden_x:-free}|" \
-    -e "s|@THREADS@|$THREADS|" \
+    -e "s|@THREADS@|$FLOW_THREADS|" \
     -e "s|@BUDGET@|$budget|" \
     "$template" > "$work/job.yaml"
 

@@ -6,7 +6,7 @@ set out_dir $::env(SYNTH_DIR)
 set lib_dir $platform/lib/NLDM
 file mkdir $out_dir
 
-set_thread_count $::env(THREADS)
+set_thread_count $::env(FLOW_THREADS)
 
 # Liberty, slow corner
 # The first file sets the units (ps, fF), so the macros' views, in ns and pF,

@@ -7,7 +7,7 @@ SYNTH = gatesyn tools/synth.tcl
 # Place and route
 # Runs one OpenROAD Tcl script and exits. Stages source the router's own
 # commands from the hook folder at named points (run_hook in flow/settings.tcl).
-PNR = laypnr -exit -no_splash -threads $(THREADS)
+PNR = laypnr -exit -no_splash -threads $(FLOW_THREADS)
 PNR_HOOKS := tools/hooks
 export PNR_HOOKS
 
@@ -19,7 +19,7 @@ EQUIV = eqcheck --config
 
 # Lint
 # The cell and macro models are read as trusted files and not judged.
-LINT = gatesyn lint --rules chip --threads $(THREADS) --top $(TOP) \
+LINT = gatesyn lint --rules chip --threads $(FLOW_THREADS) --top $(TOP) \
 	$(addprefix -G ,$(TOP_PARAMS)) $(addprefix --ours ,$(MODELS))
 
 # Presence of every tool command the build calls
