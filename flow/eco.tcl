@@ -5,6 +5,7 @@ set timing_corners {slow fast}
 source [file join [file dirname [info script]] settings.tcl]
 
 set_propagated_clock [all_clocks]
+add_macro_hold_allowance
 set pnr_dir [file dirname $::env(IN_DB)]
 set eco [file rootname $::env(OUT_DB)]
 
@@ -15,17 +16,18 @@ foreach corner $timing_corners {
 report_stage_figures eco_start
 
 # Repair
-# Only ends that miss are repaired, with no margin, because these parasitics
-# are the ones that sign-off extracts. A repair run on a clean block still
-# pads near misses, which costs rerouting for nothing.
+# Only ends that miss are repaired: setup below 0, hold below the repair
+# margin, which allows for the gap between these parasitics and sign-off's.
+# A repair run on a clean block still pads near misses, which costs rerouting
+# for nothing.
 remove_fillers
 global_route -start_incremental
 repair_design
 if {[worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0
 }
-if {[worst_slack -min] < 0} {
-  repair_timing -hold -hold_margin 0
+if {[worst_slack -min] < $hold_repair_margin} {
+  repair_timing -hold -hold_margin $hold_repair_margin
 }
 detailed_placement
 global_route -end_incremental

@@ -5,6 +5,7 @@ set timing_corners {slow fast}
 source [file join [file dirname [info script]] settings.tcl]
 
 set_propagated_clock [all_clocks]
+add_macro_hold_allowance
 set pnr_dir [file dirname $::env(OUT_DB)]
 
 # Global route
@@ -18,7 +19,7 @@ report_stage_figures groute_built
 # Repair on global routes
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_repair_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

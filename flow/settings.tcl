@@ -82,8 +82,18 @@ set clock_cluster_size 24
 set clock_cluster_diameter 40
 
 # Timing repair after the tree
+# Sign-off must show at least hold_margin at FF. The router's own extraction
+# reads hold up to 2 ps better than sign-off's on ordinary paths and up to
+# 4.5 ps better at macro inputs, whose clock pins it finds earlier, so hold
+# repair aims higher by these allowances (run record r08). The macro share
+# goes on the macro clock pins as extra hold uncertainty, on top of the
+# clock's own 8 ps.
 set setup_margin 10
 set hold_margin 3
+set hold_allowance 2
+set macro_hold_allowance 2.5
+set hold_repair_margin [expr {$hold_margin + $hold_allowance}]
+set clock_hold_uncertainty 8
 
 # Routing
 set signal_layers M2-M7
@@ -198,6 +208,24 @@ proc report_stage_figures {stage} {
   report_design_area
   report_clock_latency
   report_clock_skew
+}
+
+# Extra hold uncertainty on the macro clock pins, for the repair steps only.
+# Pin uncertainty replaces the clock's, so the clock's own is added back.
+proc add_macro_hold_allowance {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isClocked]} {
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  set_clock_uncertainty -hold [expr {$::clock_hold_uncertainty + $::macro_hold_allowance}] [get_pins $pins]
+  puts "Hold allowance of $::macro_hold_allowance ps on [llength $pins] macro clock pins"
 }
 
 # Routing layers, once the floorplan has tracks
