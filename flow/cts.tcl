@@ -193,10 +193,9 @@ estimate_parasitics -placement
 report_stage_figures cts_built
 
 # Setup at the slow corner, hold at every corner
-add_macro_hold_allowance
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_repair_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -5,7 +5,6 @@ set timing_corners {slow fast}
 source [file join [file dirname [info script]] settings.tcl]
 
 set_propagated_clock [all_clocks]
-add_macro_hold_allowance
 set pnr_dir [file dirname $::env(OUT_DB)]
 
 # Global route
@@ -19,7 +18,7 @@ report_stage_figures groute_built
 # Repair on global routes
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_repair_margin
+repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -36,6 +35,9 @@ check_antennas -report_file $pnr_dir/6_antenna.rpt
 
 # Detailed route
 detailed_route -output_drc $pnr_dir/6_route_drc.rpt -verbose 1
+
+# Repair on extracted wires, with the allowances for sign-off's extraction
+add_macro_hold_allowance
 run_hook route_repair
 check_antennas -report_file $pnr_dir/6_antenna.rpt
 

@@ -84,10 +84,11 @@ set clock_cluster_diameter 40
 # Timing repair after the tree
 # Sign-off must show at least hold_margin at FF. The router's own extraction
 # reads hold up to 2 ps better than sign-off's on ordinary paths and up to
-# 4.5 ps better at macro inputs, whose clock pins it finds earlier, so hold
-# repair aims higher by these allowances (run record r08). The macro share
-# goes on the macro clock pins as extra hold uncertainty, on top of the
-# clock's own 8 ps.
+# 4.5 ps better at macro inputs, whose clock pins it finds earlier, so the
+# repairs on extracted wires aim higher by these allowances (run record r08).
+# The macro share goes on the macro clock pins as extra hold uncertainty, on
+# top of the clock's own 8 ps. The earlier repairs work on estimated wires,
+# whose error is larger than this gap, and keep hold_margin alone.
 set setup_margin 10
 set hold_margin 3
 set hold_allowance 2
