@@ -134,9 +134,18 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEW_INPUTS) | $(VIEWS_DIR) $(LOGS)
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 SPEF_CORNERS := slow typical fast
 
+# Scan chain order of the routed layout, for pattern generation
+SCAN_ORDER := $(VIEWS_DIR)/$(TOP)_scan_chains.txt
+
+$(SCAN_ORDER): $(PNR_DIR)/6_final.odb scripts/scan_order.tcl scripts/scan_trace.tcl flow/settings.tcl | $(VIEWS_DIR) $(LOGS)
+	IN_DB=$< SCAN_ORDER_OUT=$@ $(PNR) scripts/scan_order.tcl > $(LOGS)/scan_order.log 2>&1 \
+	    || { grep -E '^(FAIL|scan_order)' $(LOGS)/scan_order.log; tail -3 $(LOGS)/scan_order.log; exit 1; }
+	grep -E '^(FAIL|scan_order)' $(LOGS)/scan_order.log
+
 .PHONY: handoff
-handoff: $(PNR_DIR)/6_final.gds views
+handoff: $(PNR_DIR)/6_final.gds views check-views $(SCAN_ORDER)
 	mkdir -p $(HANDOFF_DIR)
+	cp $(SCAN_ORDER) $(HANDOFF_DIR)/
 	cp $(PNR_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(PNR_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP).v
 	cp $(PNR_DIR)/6_final.sdc $(HANDOFF_DIR)/$(TOP).sdc
@@ -145,6 +154,18 @@ handoff: $(PNR_DIR)/6_final.gds views
 	for corner in $(SPEF_CORNERS); do \
 	    cp $(PNR_DIR)/6_final_$$corner.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; \
 	done
+
+# Pictures for the documents: the routed layout and its cells by unit
+PICTURES_DIR := $(BUILD_DIR)/pictures
+
+.PHONY: pictures
+pictures: $(PNR_DIR)/6_final.def $(KIT_READY)
+	mkdir -p $(PICTURES_DIR)
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(PICTURES_DIR)/layout.png \
+	    openroad -exit -no_splash scripts/layout_picture.tcl > $(PICTURES_DIR)/layout.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(PICTURES_DIR)/units.png \
+	    openroad -exit -no_splash scripts/unit_picture.tcl > $(PICTURES_DIR)/units.log 2>&1
+	grep -A12 '^unit ' $(PICTURES_DIR)/units.log
 
 # Checks
 lint:

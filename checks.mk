@@ -27,11 +27,11 @@ $(CLOCK_GATE_MODELS): $(KIT_READY) scripts/clock_gate_models.tcl
 # A netlist takes every clock gate of the kit, the RTL only the one in tb/cells.
 NETLIST_MODELS = $(CELL_MODELS) $(CLOCK_GATE_MODELS) $(sort $(wildcard tb/macros/*.sv))
 
-.PHONY: checks check-scan check-scan-fails check-reset check-reset-rtl check-reset-netlist \
+.PHONY: checks check-scan check-scan-fails check-scan-order-fails check-views check-views-fails check-reset check-reset-rtl check-reset-netlist \
 	check-reset-fails check-targets check-targets-fails equiv-synth equiv-layout equiv-layout-pair
 
-checks: check-scan check-scan-fails check-reset check-reset-fails check-targets check-targets-fails \
-	equiv-synth equiv-layout
+checks: check-scan check-scan-fails check-scan-order-fails check-reset check-reset-fails \
+	check-targets check-targets-fails check-views check-views-fails equiv-synth equiv-layout
 
 # Netlist of the layout
 $(LAYOUT_NETLIST): $(LAYOUT_DEF) scripts/write_netlist.tcl
@@ -62,6 +62,19 @@ check-scan-fails: $(LAYOUT_NETLIST) $(CELL_MODELS) $(CLOCK_GATE_MODELS)
 	    echo "scan shift passed a netlist with a broken chain"; exit 1; \
 	fi
 	echo "scan shift failed on the broken chain, as it must"
+
+# The scan order list must refuse a layout with an open chain and a flop on
+# the other clock.
+check-scan-order-fails: $(PNR_DIR)/6_final.odb
+	mkdir -p $(CHECKS_DIR)/scan_order_broken
+	IN_DB=$< OUT_DB=$(CHECKS_DIR)/scan_order_broken/6_final.odb \
+	    $(PNR) tests/cases/break_scan_order.tcl > $(CHECKS_DIR)/scan_order_broken/break.log 2>&1
+	if IN_DB=$(CHECKS_DIR)/scan_order_broken/6_final.odb SCAN_ORDER_OUT=$(CHECKS_DIR)/scan_order_broken/order.txt \
+	        $(PNR) scripts/scan_order.tcl > $(CHECKS_DIR)/scan_order_broken/order.log 2>&1; then \
+	    echo "scan order passed a layout with a broken chain"; exit 1; \
+	fi
+	grep -E '^FAIL  chain +(3|7) ' $(CHECKS_DIR)/scan_order_broken/order.log
+	echo "scan order failed on the open chain and the mixed clock, as it must"
 
 # Four-state reset
 # $(call reset_x,FILES,FOLDER,OPTIONS): both orders of leaving the power-up reset
@@ -120,3 +133,42 @@ equiv-layout: $(LAYOUT_NETLIST) $(NETLIST)
 # the direct proof runs out of time.
 equiv-layout-pair: equiv-synth $(LAYOUT_NETLIST)
 	$(equiv_environment) $(EQUIV_CHECK) --golden $(NETLIST) $(CHECKS_DIR)/equiv/layout_pair $(LAYOUT_NETLIST)
+
+# Hand-off views against the layout
+VIEW_CHECK_DIR := $(CHECKS_DIR)/views
+
+# $(call port_timing,CORNER,TABLE[,MODEL]): port slacks of the routed block at
+# CORNER, or of the Liberty model MODEL timed in a parent
+port_timing = CORNER=$(1) PORT_TABLE=$(2) IN_DB=$(PNR_DIR)/6_final.odb SPEF=$(PNR_DIR)/6_final_$(1).spef \
+	$(if $(3),TIMING_MODEL=$(3)) $(PNR) scripts/port_timing.tcl > $(basename $(2)).log 2>&1 \
+	|| { tail -3 $(basename $(2)).log; exit 1; }
+
+check-views: $(VIEWS_DIR)/$(TOP).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib) $(PNR_DIR)/6_final.def
+	mkdir -p $(VIEW_CHECK_DIR)
+	$(PYTHON) scripts/check_lef_pins.py $(VIEWS_DIR)/$(TOP).lef $(PNR_DIR)/6_final.def
+	for corner in slow fast; do \
+	    $(call port_timing,$$corner,$(VIEW_CHECK_DIR)/flat_$$corner.txt); \
+	    $(call port_timing,$$corner,$(VIEW_CHECK_DIR)/model_$$corner.txt,$(VIEWS_DIR)/$(TOP)_$$corner.lib); \
+	done
+	$(PYTHON) scripts/compare_port_timing.py $(VIEW_CHECK_DIR)/flat_slow.txt $(VIEW_CHECK_DIR)/model_slow.txt \
+	    $(VIEW_CHECK_DIR)/flat_fast.txt $(VIEW_CHECK_DIR)/model_fast.txt
+
+# One pin moved a track, the same pin on M6, and one export arc 30 ps late
+check-views-fails: check-views
+	mkdir -p $(VIEW_CHECK_DIR)/bad
+	for mode in moved layer; do \
+	    $(PYTHON) tests/cases/move_lef_pin.py $$mode $(VIEWS_DIR)/$(TOP).lef $(VIEW_CHECK_DIR)/bad/$$mode.lef; \
+	    if $(PYTHON) scripts/check_lef_pins.py $(VIEW_CHECK_DIR)/bad/$$mode.lef $(PNR_DIR)/6_final.def \
+	            > $(VIEW_CHECK_DIR)/bad/$$mode.log; then \
+	        echo "LEF check passed a LEF with one pin $$mode"; exit 1; \
+	    fi; \
+	    grep -E '^FAIL  pin ' $(VIEW_CHECK_DIR)/bad/$$mode.log; \
+	done
+	$(PYTHON) tests/cases/shift_liberty_arc.py $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEW_CHECK_DIR)/bad/shifted_slow.lib
+	$(call port_timing,slow,$(VIEW_CHECK_DIR)/bad/model_slow.txt,$(VIEW_CHECK_DIR)/bad/shifted_slow.lib)
+	if $(PYTHON) scripts/compare_port_timing.py $(VIEW_CHECK_DIR)/flat_slow.txt $(VIEW_CHECK_DIR)/bad/model_slow.txt \
+	        $(VIEW_CHECK_DIR)/flat_fast.txt $(VIEW_CHECK_DIR)/model_fast.txt > $(VIEW_CHECK_DIR)/bad/shifted.log; then \
+	    echo "port timing passed a model with a shifted arc"; exit 1; \
+	fi
+	grep -E '^FAIL  \w+\[[0-9]+\] (setup|hold)' $(VIEW_CHECK_DIR)/bad/shifted.log
+	echo "view checks failed on the moved pin, the pin on M6 and the shifted arc, as they must"

@@ -2,6 +2,7 @@
 
 set settings_only 1
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] scan_trace.tcl]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -11,102 +12,17 @@ read_verilog $::env(NETLIST)
 link_design $design_top
 set block [ord::get_db_block]
 
-proc is_buffer {inst} {
-  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
-}
-
-proc is_inverter {inst} {
-  return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
-}
-
-proc is_scan_flop {inst} {
-  return [string match SDF* [[$inst getMaster] getName]]
-}
-
-# Port behind a net, through buffers, inverters and clock gates
-proc source_port {net} {
-  set seen {}
-  while {$net ne "NULL" && ![dict exists $seen $net]} {
-    dict set seen $net 1
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set input "NULL"
-    foreach pin {CLK A} {
-      set input [[$driver getInst] findITerm $pin]
-      if {$input ne "NULL"} {
-        break
-      }
-    }
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-
 # Trace
 set on_chain {}
 set failures 0
 set plusargs {}
 for {set index 0} {$index < $scan_chains} {incr index} {
   set wanted_clock [expr {$index == $cfg_chain ? $cfg_clock : $core_clock}]
-  set faults {}
-  set flops {}
-  set inversions 0
-  set start ""
-
-  set bterm [$block findBTerm "scan_out\[$index\]"]
-  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
-  while {$net ne "NULL"} {
-    set input_port ""
-    foreach port [$net getBTerms] {
-      if {[$port getIoType] eq "INPUT"} {
-        set input_port [$port getName]
-      }
-    }
-    if {$input_port ne ""} {
-      set start $input_port
-      break
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      lappend faults "net [$net getName] has no driver"
-      break
-    }
-    set cell [$driver getInst]
-    set pin [[$driver getMTerm] getName]
-    if {[is_scan_flop $cell] && $pin eq "QN"} {
-      if {[dict exists $on_chain $cell]} {
-        lappend faults "[$cell getName] already on chain [dict get $on_chain $cell]"
-        break
-      }
-      dict set on_chain $cell $index
-      lappend flops $cell
-      incr inversions
-      set net [[$cell findITerm SI] getNet]
-    } elseif {[is_buffer $cell]} {
-      set net [[$cell findITerm A] getNet]
-    } elseif {[is_inverter $cell]} {
-      incr inversions
-      set net [[$cell findITerm A] getNet]
-    } else {
-      lappend faults "[$cell getName]/$pin ([[$cell getMaster] getName]) drives the chain"
-      break
-    }
-  }
-  if {$net eq "NULL"} {
-    lappend faults "chain is open"
-  } elseif {$start ne "" && $start ne "scan_in\[$index\]"} {
-    lappend faults "starts at $start"
-  }
+  set chain [trace_chain $block $index on_chain]
+  set faults [dict get $chain faults]
+  set flops [dict get $chain flops]
+  set inversions [dict get $chain inversions]
+  set start [dict get $chain start]
 
   foreach flop $flops {
     set clock [source_port [[$flop findITerm CLK] getNet]]
