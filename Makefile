@@ -112,6 +112,9 @@ $(eval $(call layout_stage,cts,cts,$(PNR_DIR)/4_place.odb,$(PNR_DIR)/5_cts.odb))
 $(eval $(call layout_stage,route,route,$(PNR_DIR)/5_cts.odb,$(PNR_DIR)/6_route.odb $(PNR_DIR)/6_groute.odb))
 $(eval $(call layout_stage,finish,finish,$(PNR_DIR)/6_route.odb,$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def \
 	$(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.sdc))
+# The ECO stage is the starting point of a later ECO on the signed-off
+# database. Neither sign-off nor the hand-off reads its output, and make
+# signoff does not build it.
 $(eval $(call layout_stage,eco,eco,$(PNR_DIR)/6_final.odb,$(PNR_DIR)/7_eco.odb $(PNR_DIR)/7_eco.def))
 
 # GDS

@@ -59,8 +59,11 @@ ci: | $(LOGS)
 	echo "$$passed passed, $$failed failed"; \
 	test "$$failed" -eq 0
 
-# Whole sign-off from a clean checkout: every stage to GDS, the ECO stage, the
-# hand-off views, the project's own checks, then the sign-off command
+# Whole sign-off from a clean checkout: every stage to GDS, the hand-off set
+# with its checks, the project's own checks, then the sign-off command.
+# SIGNOFF_ARGS takes --record or --release.
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff
-signoff: handoff eco check-floorplan checks
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/lucuma_hhd
+signoff: handoff check-floorplan checks
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/lucuma_hhd $(SIGNOFF_ARGS)
