@@ -4,8 +4,9 @@ include tools/checks.mk
 
 CHECKS_DIR := $(BUILD_DIR)/checks
 
-# The routed layout once it exists, else the placed one
-LAYOUT_DEF ?= $(firstword $(wildcard $(PNR_DIR)/6_final.def) $(PNR_DIR)/4_place.def)
+# The routed layout. It is named outright, because a wildcard is read when
+# make starts, before a clean build has routed anything.
+LAYOUT_DEF ?= $(PNR_DIR)/6_final.def
 LAYOUT_NETLIST := $(CHECKS_DIR)/layout/$(TOP).v
 
 # Cell models
