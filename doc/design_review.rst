@@ -5,7 +5,10 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, each working concrete cases through it. A second
 reading of the plan added the cases marked R2. Every finding changed the plan
 as shown, and no requirement was eased. The last column names the testbench
-run (``+test=NAME``) or the flow run that covers the case.
+run (``+test=NAME``) or the flow run that covers the case. All of them were
+run again on the release build: run S4 ran the twelve testbench runs on the
+RTL and on the synthesized and routed netlists, and the floorplan, timing and
+clock checks on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -39,13 +42,13 @@ run (``+test=NAME``) or the flow run that covers the case.
      - Compares move to stage 10, against every entry and the write ahead.
        The stage-11 loop only selects, decides and writes, with the order of
        the entries kept incrementally.
-     - ``same_key``; placed timing R3, routed timing S1
+     - ``same_key``; routed timing in S4
    * - DR-4
      - A registered ``export_ready`` repeats or drops a beat.
      - medium
      - ``export_ready`` drives the load enable of the export output flops,
        which sit at the pins, with a skid slice behind them.
-     - ``stalls``; port timing in S1
+     - ``stalls``; port timing in S4
    * - DR-5
      - Keys dropped by a full queue at an epoch start never come back, and a
        queue of 4 drops 8 of 16 level-0 inserts.
@@ -78,21 +81,21 @@ run (``+test=NAME``) or the flow run that covers the case.
      - medium
      - The outline is computed from the scan-swapped synthesized area. Room for
        macro-input hold buffers is kept in the channels.
-     - floorplan check at placement, R3 (62.8%)
+     - floorplan check at placement in S4 (62.8%)
    * - DR-10
      - The two key-store macros stacked at the east edge do not fit below the
        macro band.
      - medium
      - The macros sit side by side as a mirrored pair at the east end of the
        export pins.
-     - floorplan check, R3
+     - floorplan check and sign-off macro check in S4
    * - DR-11
      - The counter macros' clock pins break the 60 ps slew limit and land on
        an early macro tree.
      - medium
      - Each macro gets its own leaf buffer on the register tree, one level
        above the leaf buffers of its lane's flops.
-     - clocks check in S1 (slew 24.5 ps, skew 48.6 ps)
+     - clocks check in S4 (slew 24.7 ps, skew 31.1 ps)
    * - R2-1
      - An older queued write clears the lost mark that a newer dropped write
        set, so a wrong key is exported as good.

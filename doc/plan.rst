@@ -619,7 +619,7 @@ Levels  Cells      Against 84,000
 
 A level costs about 9,200 cells (9,356 from 8 to 7 and 9,112 from 7 to 6), so 6
 is the only count near 84,000, and this release uses it. The netlist of the
-signed-off build (run S2) has 82,096 cells, 23,641 of them flops, and 77
+release build (run S4) has 82,096 cells, 23,641 of them flops, and 77
 clock gates.
 
 Placement adds taps, end caps and repair buffers, which the size check does not
@@ -815,8 +815,8 @@ ran from the stage-9 median registers into a tracker's ``s10_est`` (-28.1 ps),
 across the middle of the block to the trackers, which are spread out. The
 ``export_ready`` path to the read counter followed at -10.6 ps, and the RTL
 then moved that counter onto a registered copy of ``export_done``. After the
-clock tree and repair, the routed layout of run S2 meets setup by 81.4 ps at
-SS and hold by 1.3 ps at FF on extracted wires.
+clock tree and repair, the routed layout of run S4 meets setup by 81.8 ps at
+SS and hold by 4.7 ps at FF on extracted wires.
 
 Floorplan
 ---------
@@ -894,10 +894,56 @@ below them holds the export register slice at the pins.
 The data run north and back. The hash results go north (21 column bits, three
 signs and a 3-bit depth), the rows' 576 counter bits collapse to 192 estimate
 bits in the middle, and only tracker events and the export come south. The
-key never leaves the south. In the current placement the named flops sit this
-way, except that the write queues cluster beside the key window (around
-x = 67 um) rather than beside the key store, so the drain runs east along the
-south.
+key never leaves the south.
+
+Placement by unit
+~~~~~~~~~~~~~~~~~
+
+.. image:: images/units.png
+   :width: 700
+   :alt: Placed cells coloured by unit
+
+The picture shows the placed cells of the signed-off layout coloured by unit:
+hash and input green, trackers yellow, row 0 cyan, row 1 magenta, row 2 red,
+estimator dark green, register port purple, key store and export blue. It is
+drawn by ``scripts/unit_picture.tcl`` (``make pictures``) from the routed DEF.
+A cell counts for the unit in its instance name. A cell that synthesis left
+without one (about 57,500 of them) counts for the unit of most of its named
+loads, and clock-tree, hold and port buffers stay grey. The script also
+prints each unit's box between the 5th and 95th percentile of its cells:
+
+=====================  ======  =====================  ==============================
+Unit                   Cells   x (um)                 y (um)
+=====================  ======  =====================  ==============================
+Hash and input         10,812  8 to 81                3 to 59
+Register port          3,946   3 to 45                11 to 54
+Row 0                  3,507   10 to 69               74 to 137
+Row 1                  3,593   70 to 145              74 to 142
+Row 2                  3,744   158 to 227             78 to 142
+Estimator              7,195   22 to 174              76 to 137
+Trackers               38,229  88 to 225              9 to 99
+Key window             1,680   5 to 72                24 to 78
+Write queues           3,108   41 to 84               43 to 84
+Export                 1,206   152 to 224             3 to 43
+=====================  ======  =====================  ==============================
+
+The digest enters at the south-west and the hash sits above it. Each row's
+logic fills its own third of the macro band, and the register port sits at
+the west edge below the band, as planned. The export slice sits in the
+south-east beside the key-store macros. Three units spread away from their
+planned regions:
+
+- The estimator lies in the channels of all three rows rather than under the
+  centre row. Its first stage sums each row's own counters, so the placer puts
+  that logic next to the row that drives its 192 inputs, and only the
+  estimates travel to the middle.
+- The trackers hold 40% of the cells, more than the middle of the die can
+  take. They fill the middle and spread south to the export slice and east
+  around the key-store macros.
+- The key window and the write queues sit west of the centre, above the hash,
+  rather than beside the key-store macros. A queue entry stores a 104-bit key
+  read from the window, so the wide data stays near the window, and only the
+  drain, one key a cycle, crosses about 100 um east to the macros.
 
 Pins
 ~~~~
@@ -974,17 +1020,25 @@ test enable, so every gate is open in shift mode. A gate's enable is timed
 against the clock at the gate, which arrives earlier than at the leaves, so the
 enable paths lose the tree depth below the gate once the tree is built. The
 placement figures above, with ideal clocks, do not show this, and the
-routed figures of run S2 include it.
+routed figures of run S4 include it.
+
+Hold is repaired to a 3 ps margin at FF after the clock tree and on global
+routes. The repair on extracted wires aims at 5 ps, and at 7.5 ps for macro
+inputs, given there as 2.5 ps of extra hold uncertainty on the macro clock
+pins. The router's own extraction reads hold up to 2 ps better than the
+sign-off extraction on ordinary paths and up to 4.5 ps better at macro
+inputs, whose clock pins it finds earlier (record r08), so sign-off still sees
+the 3 ps.
 
 ``cfg_clk`` drives the 81 flops of the configuration side from its west pin,
-next to ``clk``. In run S2 the ``clk`` tree has 253 ps of latency and 31.1 ps
+next to ``clk``. In run S4 the ``clk`` tree has 253 ps of latency and 31.1 ps
 of skew at SS, with 24.7 ps of clock slew at TT.
 
 Scan
 ~~~~
 
 The layout swaps every DFFHQNx1 to x3 for its scan twin SDFHx1 to x3 after the
-floorplan (23,641 flops in run S2), and stitches 16 chains by location
+floorplan (23,641 flops in run S4), and stitches 16 chains by location
 after global placement. Chains 0 to 14 share the ``clk`` flops, 1,570 or 1,571
 each. Each covers a horizontal band of the core, running east along the lower
 half of the band and back west along its upper half, so both ends lie near the
@@ -993,7 +1047,9 @@ mixes clocks, so no lockup latches are needed. A chain must not end on a
 synchronizer's first stage, whose output would then reach a ``scan_out`` pin.
 Each ``scan_out`` is driven by a BUFx2 placed at its chain's last flop, and
 ``scan_en`` gets a buffer tree from the repair step. In the RTL ``scan_out`` is
-tied to zero and ``scan_in`` is unused.
+tied to zero and ``scan_in`` is unused. Because the order belongs to one
+layout, ``make handoff`` writes it from the routed database for the test
+team (integration notes, Scan).
 
 Resets
 ------
@@ -1083,10 +1139,11 @@ port rules during resets and stalls. Its runs are ``workload``
 review names the run that covers each finding. The macro and ICG models are our
 own, written from the kit's LEF and Liberty pins.
 
-The project's floorplan check reads the placed design and checks utilization at
-placement start, aspect ratio, keep-outs, taps, pin sides and order, macro
-orientation, routing layers and scan chains. A test input swaps two digest pins
-in a placed DEF, which the check must reject. The sign-off configuration
+The project's floorplan check reads the placed design and checks the frozen
+outline, utilization at placement start against it, aspect ratio, keep-outs,
+taps, pin sides and order, macro orientation, routing layers and scan chains.
+Test inputs swap two digest pins in a placed DEF and widen its die by
+10.8 um, and the check must reject both. The sign-off configuration
 covers both modes with the project's macro models.
 
 Beside the sign-off command, the project's own checks are a scan shift
@@ -1094,10 +1151,15 @@ simulation of the routed netlist through all 16 chains, a four-state reset
 simulation of the RTL and the synthesized netlist in which ``export_valid``,
 ``cfg_ack`` and ``cfg_rdata`` must be known after each reset, the SLVT share
 of the final layout, and equivalence proofs of the synthesized and the final
-netlist against the RTL. Each of the first three was seen to fail on a bad
-input made by its generator in ``tests/cases``: a chain with one scan input
-moved, an export valid flop without its reset, and a layout with half its
-logic cells in SLVT.
+netlist against the RTL. The hand-off adds the scan order list, which is
+written only when every chain traces from port to port on one clock, and the
+view check, which compares the LEF's pins with the routed DEF and the Liberty
+models' port slacks with the block's own within 2 ps. Each of these checks was
+seen to fail on a bad input made by its generator in ``tests/cases``: a chain
+with one scan input moved, an export valid flop without its reset, a layout
+with half its logic cells in SLVT, a layout with an open chain and a flop on
+the other clock, a LEF with one pin moved or on M6, and a Liberty model with
+one arc 30 ps late.
 
 Weaknesses
 ~~~~~~~~~~
