@@ -104,6 +104,59 @@ column.
      - 16,288
      - `r07_signoff_pass`_
 
+
+   * - R7
+     - dbaf231
+     - GDS, sign-off slack check
+     - +34.8
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 16,584
+     - `r08_hold_correlation`_
+   * - R8
+     - 51b0f05
+     - GDS, sign-off slack check
+     - +81.8
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 16,422
+     - `r08_hold_correlation`_
+
+   * - S3
+     - 74d365e, clean checkout
+     - whole sign-off, PASS; own checks on the placed layout
+     - +81.8
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 16,422
+     - `r09_clean_signoff`_
+   * - S4
+     - 9b05aeb, clean checkout
+     - whole sign-off, PASS, recorded
+     - +81.8
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 16,422
+     - `r09_clean_signoff`_
+   * - S5
+     - 9b05aeb, S4's build
+     - release sign-off, PASS
+     - +81.8
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 16,422
+     - `r10_release`_
+
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_shadow_read: r02_shadow_read.rst
 .. _r03_early_sdc: r03_early_sdc.rst
@@ -111,3 +164,6 @@ column.
 .. _r05_first_signoff: r05_first_signoff.rst
 .. _r06_power_grid: r06_power_grid.rst
 .. _r07_signoff_pass: r07_signoff_pass.rst
+.. _r08_hold_correlation: r08_hold_correlation.rst
+.. _r09_clean_signoff: r09_clean_signoff.rst
+.. _r10_release: r10_release.rst
