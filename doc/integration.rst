@@ -12,11 +12,14 @@ The block is one flat hard macro, top module ``lucuma_hhd``, on ASAP7 with the
 new memory release. It is built with ``LEVELS`` = 6 (readable in the PARAMS
 register) and holds 20 SRAM macros: 18 ``fakeregfile_64x64`` and two
 ``fakeram_256x64``. The outline, frozen with the RTL, is a core of
-227.99 x 142.56 um and a die of 232.31 x 146.88 um. The port behaviour is specified in the interface specification, and
-the design in the design plan.
+227.99 x 142.56 um and a die of 232.31 x 146.88 um. The port behaviour is
+specified in the interface specification, and the design in the design plan.
 
-The block is signed off: the sign-off command gave SIGNOFF PASS on the layout
-of run S2 (see the runs table). The open items below say what that rests on.
+This is release 1.0 of the block, built from commit 9b05aeb. A whole
+sign-off run from a clean checkout of that commit (run S4) gave SIGNOFF PASS,
+and the release run S5 gave SIGNOFF PASS with the release bars and nothing
+open. The release notes list what the release contains and its known limits,
+and the open items below say what the sign-off rests on.
 
 Views
 -----
@@ -32,14 +35,40 @@ SDC by mode                 none          ``constraints/func.sdc``, ``constraint
 LEF abstract                ``views``     ``build/views/lucuma_hhd.lef``
 Liberty timing model        ``views``     ``build/views/lucuma_hhd_CORNER.lib``
 Synthesized netlist         ``synth``     ``build/synth/lucuma_hhd.v``
+Scan chain order            ``handoff``   ``build/views/lucuma_hhd_scan_chains.txt``
 ==========================  ============  ==============================================
 
-``make handoff`` builds all of these and copies them into ``build/handoff``.
-The Liberty models are written one corner per session from an SDC without the
-driving cells, so that the port driver is not counted twice at the top. The
-synthesized netlist has plain flops and tied-off ``scan_out`` ports, because
-the layout swaps in the scan flops and stitches the chains, so only the routed
-netlist carries the chains.
+``make handoff`` builds all of these, checks the LEF and Liberty views against
+the routed layout, and copies them into ``build/handoff``. The Liberty models
+are written one corner per session from an SDC without the driving cells, so
+that the port driver is not counted twice at the top. The synthesized netlist
+has plain flops and tied-off ``scan_out`` ports, because the layout swaps in
+the scan flops and stitches the chains, so only the routed netlist carries the
+chains.
+
+The view check (``make check-views``) compares every signal pin of the LEF
+with the routed DEF in name, direction, layer and rectangle, and the LEF's
+size with the die. It then times the slow and fast Liberty models in a parent
+that applies the port budgets of the functional SDC, and compares each port's
+worst setup slack at slow and hold slack at fast with the block's own timing
+on its extracted parasitics. They must agree within 2 ps. The models fold each
+port register's own clock arrival into their arcs and come from the same
+libraries, parasitics and derates, so only table interpolation, the lumped pin
+load seen by the parent's driver and rounding remain, each under 0.5 ps. The
+smallest fault the check is meant to find, a mean arrival folded in place of a
+register's own, is about 13 ps. On the release layout all 312 budgeted port
+bits agreed within 0.61 ps.
+
+A parent must time the models with propagated clocks. With an ideal clock the
+timer moves the model's clock pin by its ``min_clock_tree_path`` and
+``max_clock_tree_path`` values, and on the layout of S2 it gave port slacks
+20 to 50 ps better than the block's own. The reset pins and ``scan_en`` are bounded with
+``set_max_delay -ignore_clock_latency`` inside the block, which the models
+cannot express, so on the layout of S2 the models read about 210 ps
+(``rst_n``) and 330 ps (``scan_en`` into ``cfg_clk`` flops) better than the
+block on those paths. They
+are not budgeted ports and the check leaves them out, as it does the typical
+model and shift mode.
 
 Both SDC files read ``constraints/common.sdc``, which sources the sign-off
 command's helper ``/opt/signoff/sdc.tcl`` for its ``at_mean_arrival`` procedure.
@@ -212,13 +241,15 @@ M8 and M9, which carry power only. Signals use M1 to M7. The chip connects its
 own grid to the block's M9 straps, 2 um wide at a 10.8 um pitch, each of which
 is a block pin.
 
-Static IR drop within the block must stay within 3% per rail. A chip that adds
-its own drop above the block must share the limit between the two levels,
-since the drops add. The block's analysis adds 1.5 mW for each 64x64 macro
-and 2.0 mW for each 256x64 macro to the power from the workload, which already
-includes the macros' own Liberty power. With ideal supplies on the M9 pins the
-drop is 1.49% on VDD and 1.44% on VSS at 218.7 mW (run S2), so a chip grid
-may take up to about 1.5% of its own.
+Static IR drop must stay within 3% per rail, counted from the bumps. The drops of the chip grid and of the block add, so the chip and
+the block share the 3%. The block's analysis adds 1.5 mW for each 64x64 macro
+and 2.0 mW for each 256x64 macro to the power of the sustained workload, which
+already includes the macros' own Liberty power, and feeds the block at its M9
+pins as ideal supplies. On the release layout that gives 218.8 mW and a drop
+of 1.49% on VDD and 1.44% on VSS (run S4). The chip grid may therefore
+take up to 1.5% from the bumps to the block's M9 pins at this power,
+about 11 mV. The macro power rests on typical-only views and is an
+estimate.
 
 Scan
 ----
@@ -229,7 +260,7 @@ clock gate, so all flops shift. In functional mode ``scan_en`` must be held at 0
 and the ``scan_out`` ports then carry no information.
 
 ========  ===========  ===============================
-Chain     Clock        Flops in the current layout
+Chain     Clock        Flops in the release layout
 ========  ===========  ===============================
 0 to 14   ``clk``      1,570 or 1,571 each
 15        ``cfg_clk``  81
@@ -238,19 +269,57 @@ Chain     Clock        Flops in the current layout
 No chain mixes clocks, so the tester can shift the ``clk`` chains and chain 15
 on their own clocks, both at 100 MHz, and needs no lockup latches. The scan
 inputs and outputs are timed with 2 ns of the 10 ns shift cycle at the tester.
-The chains are stitched by location after placement, so their lengths and
-order change with every layout.
+
+The chains are stitched by location after placement, so their order belongs
+to one layout. ``make handoff`` writes the order of the routed database to
+``lucuma_hhd_scan_chains.txt``, one record a line:
+
+.. code-block:: text
+
+   chain CHAIN SCAN_IN
+   flop CHAIN POSITION INSTANCE CLOCK MASTER INVERTED
+   end CHAIN SCAN_OUT LENGTH INVERTED
+
+Position 1 is the flop next to ``scan_in``, and instance names are those of
+the DEF, with escaped brackets (``g_tracker\[3\]``), which a reader must
+unescape to match the netlist. Every scan flop of ASAP7 has only an inverting
+output, so ``INVERTED`` tells for each flop whether a bit that it takes from
+``SI`` reaches ``scan_out`` inverted, and on the ``end`` record whether a bit
+entering at ``scan_in`` leaves inverted. The list is written only when all 16
+chains trace from port to port on one clock and cover every register once.
+The test team reads it into its pattern generator together with the routed
+netlist, and sets ``scan_en`` to 1 for shift and 0 for capture, with both
+clocks pulsed for capture. No test patterns have been generated for this
+release, and no fault coverage is claimed. The project's scan check shifts a
+random pattern through every chain of the routed netlist in simulation.
+
+Sizing
+------
+
+The specification plans eight sketch levels and 26 macros at about 84,000
+instances and accepts four to eight levels. The first synthesis gave
+101,001 cells at eight levels, 91,645 at seven and 82,533 at six, about 9,200
+cells a level. Counting instances as the sign-off size check does, as
+synthesized cells, six levels come nearest 84,000, so the block has six levels,
+six trackers and 20 macros (18 counter macros and two key-store macros)
+instead of eight, eight and 26. The interface is the same at every level count,
+and the PARAMS register gives the level count to software. The release netlist
+has 82,096 cells. A chip team that needs eight levels should expect
+about 101,000 cells and a larger outline.
 
 Open items
 ----------
 
-- Hold at the fast corner passes by 1.3 ps. A later change to the layout will
-  need hold repair again.
 - All timing and power through the SRAM macros rest on their typical-only
-  views and are estimates.
-- The sign-off DRC ran the flow's KLayout deck on 72 of the die's 360
-  windows, and LVS traced metal to pins without device extraction, since the
-  kit has no sign-off decks.
-- The LEF and Liberty views have not been checked in a parent design.
-- The chains are stitched by location, so their order changes with every
-  layout. No test patterns have been generated.
+  views and are estimates. Their own delays carry a 10% derate.
+- The sign-off DRC ran the flow's KLayout deck on 72 of the 360 windows of the die,
+  which the sign-off command samples on a die of this size, and LVS traced
+  metal and vias to the cells' pins without device extraction, since the kit
+  has no sign-off decks.
+- No test patterns have been generated, so stuck-at coverage is unknown.
+- Hold at FF passes by 4.7 ps at sign-off. The flow's hold repair aims
+  2 ps higher than the margin, and 4.5 ps higher at macro inputs, because its
+  extraction reads hold better than sign-off's (run record r08). A layout
+  change needs that repair again.
+- The Liberty models are checked against the block only for the budgeted
+  ports at the slow and fast corners.

@@ -624,9 +624,10 @@ clock gates.
 
 Placement adds taps, end caps and repair buffers, which the size check does not
 count. In a trial placement at 8 levels, 101,001 synthesized cells became
-112,690 placed instances (+11.6%), 5,274 of them taps and end caps. The current
-run places 92,639 instances from 81,988 cells (+13.0%), with 1,493 taps and 3,558
-end caps.
+112,690 placed instances (+11.6%), 5,274 of them taps and end caps. The routed
+block of run S4 holds 98,731 cells without fill and taps, from 82,096
+synthesized cells (+20.3%). Of the difference, 9,918 are hold buffers, mostly
+on scan paths, and 1,236 are clock buffers. Taps and end caps add 5,051.
 
 A lane holds two levels, so a row needs ``ceil(6/2)`` = 3 lanes in each of two
 banks, and the three rows take 3 x 3 x 2 = 18 counter macros. With the two
