@@ -156,6 +156,26 @@ column.
      - 0
      - 16,422
      - `r10_release`_
+   * - S6
+     - 4d045ad, clean checkout, another machine
+     - whole sign-off, PASS
+     - +81.8
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 16,422
+     - `r11_reproduction`_
+   * - S7
+     - 4d045ad, S6's build
+     - release sign-off, PASS
+     - +81.8
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 16,422
+     - `r11_reproduction`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_shadow_read: r02_shadow_read.rst
@@ -167,3 +187,4 @@ column.
 .. _r08_hold_correlation: r08_hold_correlation.rst
 .. _r09_clean_signoff: r09_clean_signoff.rst
 .. _r10_release: r10_release.rst
+.. _r11_reproduction: r11_reproduction.rst
