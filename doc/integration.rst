@@ -320,6 +320,11 @@ Open items
 - Hold at FF passes by 4.7 ps at sign-off. The flow's hold repair aims
   2 ps higher than the margin, and 4.5 ps higher at macro inputs, because its
   extraction reads hold better than sign-off's (run record r08). A layout
-  change needs that repair again.
+  change needs that repair again. The 4.7 ps are the block's margin on its
+  own parasitics at its own boundary; they were not measured with the block
+  timed flat inside the chip, where other extraction or the parent's clock
+  arrival can read internal hold a few picoseconds worse. A chip team that
+  times the block flat should repair hold there, or ask for a rebuild with a
+  larger hold repair margin.
 - The Liberty models are checked against the block only for the budgeted
   ports at the slow and fast corners.

@@ -7,7 +7,8 @@ sign-off run from a clean checkout of that commit (run S4) gave SIGNOFF PASS,
 and the release run S5 on the same build gave SIGNOFF PASS with the release
 bars and nothing open. The project's own checks passed on the same build.
 Later commits change only documents and run records, so ``make signoff`` on a
-clean checkout of the release rebuilds the same layout and figures.
+clean checkout of the release rebuilds the same layout and figures: runs S6
+and S7 did so at commit 4d045ad on another machine (run record r11).
 
 Contents
 --------
@@ -63,7 +64,9 @@ Known limits
   Sizing).
 - Hold at FF passes by 4.7 ps. The flow's repair allows for the gap
   between its own extraction and sign-off's, which was up to 4.5 ps at macro
-  inputs. A changed layout needs that repair again.
+  inputs. A changed layout needs that repair again. The margin was not
+  measured with the block timed flat inside a chip, where internal hold can
+  read a few picoseconds worse (integration notes, Open items).
 - The Liberty models hold only with propagated clocks in the parent, and they
   cannot express the block's ``-ignore_clock_latency`` bounds on the reset
   pins and ``scan_en``. Their check covers the budgeted ports at slow and fast.
