@@ -10,19 +10,31 @@ THREADS ?= 4
 # every layout stage, lint and equivalence run with eight threads whatever the
 # command line gives. THREADS serves the simulator and the sign-off command.
 override FLOW_THREADS := 8
-LEVELS ?= 6
 SEED ?= 1
 BENCH_TESTS ?= workload
 
 TOP := lucuma_hhd
-TOP_PARAMS := LEVELS=$(LEVELS)
 BENCH_TOP := lucuma_hhd_tb
+
+# Configuration
+# CONFIG names the sign-off configuration: lucuma_hhd is release 1.0 and
+# lucuma_hhd_levels8 the eight-level derivative. Each has its own design
+# description, build folder and floorplan settings. The level count is
+# defined once, in the design description, and reaches synthesis, the
+# simulator, lint and equivalence as Verilog defines.
+CONFIG ?= lucuma_hhd
+include configs/$(CONFIG).mk
+RTL_DEFINES := $(shell python3 -c 'import json, sys; \
+	defines = json.load(open(sys.argv[1])).get("defines") or {}; \
+	print(" ".join(f"{name}={value}" for name, value in defines.items()))' $(DESIGN_JSON))
+ifneq ($(.SHELLSTATUS),0)
+$(error cannot read the defines of $(DESIGN_JSON))
+endif
 
 include tools/tools.mk
 
 # Folders
 # build/ may be a link to a cache folder or a plain folder.
-BUILD_DIR := build
 FLOW_HOME ?= /opt/orfs/flow
 KIT_SOURCE ?= $(FLOW_HOME)/platforms/asap7
 PLATFORM_DIR := $(BUILD_DIR)/kit/asap7
@@ -44,7 +56,7 @@ SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/common.sdc /opt/signoff/sdc.tc
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 # Layout stages read these from their environment.
-export PLATFORM_DIR BUILD_DIR NETLIST SDC_FUNC SDC_SHIFT FLOW_THREADS
+export PLATFORM_DIR BUILD_DIR NETLIST SDC_FUNC SDC_SHIFT FLOW_THREADS FLOW_VARIANT
 
 .PHONY: all kit synth floorplan scan pdn place cts route finish gds views eco lint bench clean FORCE
 all: place
@@ -82,17 +94,18 @@ $(KIT_READY): $(STAMPS)/kit.sum
 SYNTH_INPUTS = $(STAMPS)/kit.sum tools/synth.tcl $(RTL) $(SDC_FUNC) constraints/common.sdc /opt/signoff/sdc.tcl
 
 $(STAMPS)/synth.sum: FORCE $(KIT_READY) | $(STAMPS)
-	@scripts/stamp.sh $@ --text "$(SYNTH) $(TOP_PARAMS) $(FLOW_THREADS)" $(SYNTH_INPUTS)
+	@scripts/stamp.sh $@ --text "$(SYNTH) $(RTL_DEFINES) $(FLOW_THREADS)" $(SYNTH_INPUTS)
 
 $(NETLIST) $(SYNTH_DIR)/report.txt &: $(STAMPS)/synth.sum | $(SYNTH_DIR) $(LOGS)
-	TOP=$(TOP) TOP_PARAMS="$(TOP_PARAMS)" RTL_FILES="$(RTL)" SYNTH_DIR=$(SYNTH_DIR) \
+	TOP=$(TOP) RTL_DEFINES="$(RTL_DEFINES)" RTL_FILES="$(RTL)" SYNTH_DIR=$(SYNTH_DIR) \
 	$(SYNTH) 2>&1 | tee $(LOGS)/synth.log
 
 # Layout
 # Every stage also depends on the shared flow scripts, such as settings.tcl,
 # and on the router's hooks.
 FLOW_STAGES := floorplan scan_swap pdn place cts route finish eco
-FLOW_SHARED = $(filter-out $(FLOW_STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl)) $(wildcard $(PNR_HOOKS)/*.tcl)
+FLOW_SHARED = $(filter-out $(FLOW_STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl)) $(wildcard $(PNR_HOOKS)/*.tcl) \
+	$(FLOW_VARIANT)
 
 # $(call layout_stage,TARGET,SCRIPT,INPUT,OUTPUTS): the first output is OUT_DB
 define layout_stage

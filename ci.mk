@@ -1,6 +1,6 @@
 # Checks run on every landing, included by the Makefile
 
-SIGNOFF_CONFIG := signoff/lucuma_hhd.toml
+SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 LAYOUT_CHECKS ?= constrained,exceptions,sdc,macros,grid,routing,slack
@@ -66,4 +66,4 @@ SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff: handoff check-floorplan checks
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/lucuma_hhd $(SIGNOFF_ARGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(CONFIG) $(SIGNOFF_ARGS)

@@ -120,6 +120,13 @@ proc scan_twin_name {master_name} {
   return ""
 }
 
+# Derivative
+# A derivative's own settings file replaces the figures that differ from
+# release 1.0, its frozen outline first.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source $::env(FLOW_VARIANT)
+}
+
 if {[info exists ::settings_only]} {
   return
 }
