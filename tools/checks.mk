@@ -6,7 +6,7 @@ CELL_MODELS_FROM_LIBERTY = gatesyn models
 
 # Four-state simulation of a testbench named after --top. A netlist runs
 # with its cells' specify blocks off.
-CHECK_SIM = poppy sim --threads $(THREADS) --seed $(SEED) --timescale 1ns/1ps --top
+CHECK_SIM = poppy sim --threads $(THREADS) --seed $(SEED) --timescale 1ns/1ps $(addprefix +define+,$(RTL_DEFINES)) --top
 NETLIST_SIM_OPTIONS = -nospecify
 
 # Equivalence of a netlist of the flow with the RTL

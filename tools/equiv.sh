@@ -4,7 +4,7 @@
 #   tools/equiv.sh [--scan] WORK_DIR CANDIDATE.v              against the RTL
 #   tools/equiv.sh --golden GOLDEN.v WORK_DIR CANDIDATE.v     against a netlist
 #
-# The environment gives TOP, TOP_PARAMS, RTL_FILES, PLATFORM_DIR, SDC_FUNC,
+# The environment gives TOP, RTL_DEFINES, RTL_FILES, PLATFORM_DIR, SDC_FUNC,
 # FLOW_THREADS and NETLIST (the flow's synthesized netlist). --scan marks a
 # candidate with stitched chains. Against a netlist, scan_out is left out of
 # both and registers are paired by name. Only a proof passes.
@@ -91,8 +91,8 @@ else
     for lib in "${libs[@]}"; do
         ref_options+=(--lib "$lib")
     done
-    for parameter in $TOP_PARAMS; do
-        ref_options+=(-G "$parameter")
+    for define in ${RTL_DEFINES:-}; do
+        ref_options+=(-D "$define")
     done
     if ((scan)); then
         ref_options+=(--remove-port scan_out)

@@ -47,11 +47,11 @@ set_register_policy keep
 set_keep_registers
 
 # Design
-set parameters {}
-foreach parameter $::env(TOP_PARAMS) {
-    lappend parameters -parameter $parameter
+set defines {}
+foreach define $::env(RTL_DEFINES) {
+    lappend defines -define $define
 }
-read_rtl -top $top {*}$parameters {*}$::env(RTL_FILES)
+read_rtl -top $top {*}$defines {*}$::env(RTL_FILES)
 link_design
 
 # Clock gates
@@ -106,7 +106,7 @@ foreach cell [get_cells *] {
 }
 
 set report [open $out_dir/report.txt w]
-puts $report "Synthesis of $top ($::env(TOP_PARAMS))"
+puts $report "Synthesis of $top (defines: [expr {$::env(RTL_DEFINES) eq "" ? "none" : $::env(RTL_DEFINES)}])"
 puts $report ""
 puts $report [format "%-24s %10d" "instances" $instances]
 puts $report [format "%-24s %10d" "flops" $flops]

@@ -12,7 +12,7 @@ PNR_HOOKS := tools/hooks
 export PNR_HOOKS
 
 # Simulation
-SIM = poppy sim --threads $(THREADS) --top $(BENCH_TOP) --seed $(SEED)
+SIM = poppy sim --threads $(THREADS) --top $(BENCH_TOP) --seed $(SEED) $(addprefix +define+,$(RTL_DEFINES))
 
 # Equivalence
 EQUIV = eqcheck --config
@@ -20,7 +20,7 @@ EQUIV = eqcheck --config
 # Lint
 # The cell and macro models are read as trusted files and not judged.
 LINT = gatesyn lint --rules chip --threads $(FLOW_THREADS) --top $(TOP) \
-	$(addprefix -G ,$(TOP_PARAMS)) $(addprefix --ours ,$(MODELS))
+	$(addprefix -D ,$(RTL_DEFINES)) $(addprefix --ours ,$(MODELS))
 
 # Presence of every tool command the build calls
 TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
