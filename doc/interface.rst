@@ -2,13 +2,36 @@ Lucuma-HHD interface
 ====================
 
 Lucuma-HHD takes one flow key per cycle from its pipeline, counts it in a
-universal sketch of ``LEVELS`` levels (6 in this release) and keeps the 16
-heaviest flows of every level. At the end of each epoch it sends every level's
-16 entries to the telemetry collector over a valid/ready export. A register
-port on its own clock sets the seeds and the epoch length and reads the
-statistics. This document gives everything that can be seen at the ports, so
-that the block can be verified from it. How the units reach this behaviour is
-in the design plan.
+universal sketch of ``LEVELS`` nested levels and keeps the 16 heaviest flows
+of every level. At the end of each epoch it sends every level's 16 entries to
+the telemetry collector over a valid/ready export. A register port on its own
+clock sets the seeds and the epoch length and reads the statistics. This
+document gives everything that can be seen at the ports, so that the block can
+be verified from it. How the units reach this behaviour is in the design plan.
+
+Level count
+-----------
+
+``LEVELS`` is a build option of the block. It is the define ``HHD_LEVELS`` in
+the RTL package ``hhd_pkg``, which each configuration's design description
+sets, and it is 6 when no define is given. Release 1.0 has six levels, and the
+eight-level derivative will be released as 1.1. The ports, the register map,
+the beat formats and every timing rule below are the same in both. These
+figures differ:
+
+==============================================  ===========  ============
+Figure                                          Six levels   Eight levels
+                                                (1.0)        (1.1)
+==============================================  ===========  ============
+``LEVELS``, as read from PARAMS                 6            8
+Levels (depth ``d``, trackers, write queues)    0 to 5       0 to 7
+Sampling bits (output bits of function 3)       5            7
+Seed bits of function 3 (SEED 0x028 to 0x02B)   108          110
+Key-store words in use (address {half, j, s})   192 of 256   256 of 256
+Entries in an export                            96           128
+Export length in beats                          193          257
+Epoch-length floor in cycles                    772          1,028
+==============================================  ===========  ============
 
 Ports
 -----
@@ -58,18 +81,17 @@ offset ``o`` of ``w`` bits, and its output bit ``i`` is::
 
     h[i] = (^(k & s[i +: 104])) ^ o[i]
 
-================  ==================  ====  ======================================
-Function          Number ``f``        w     Use of the output bits
-================  ==================  ====  ======================================
-row 0, 1, 2       0, 1, 2             8     bits 6:0 column ``col[r]``, bit 7 sign ``sgn[r]``
-sampling          3                   *     sampling bit ``i+1`` is output bit ``i``
-fingerprint       4                   16    fingerprint ``fp``
-================  ==================  ====  ======================================
+================  ==================  ==============  ======================================
+Function          Number ``f``        w               Use of the output bits
+================  ==================  ==============  ======================================
+row 0, 1, 2       0, 1, 2             8               bits 6:0 column ``col[r]``, bit 7 sign ``sgn[r]``
+sampling          3                   ``LEVELS-1``    sampling bit ``i+1`` is output bit ``i``
+fingerprint       4                   16              fingerprint ``fp``
+================  ==================  ==============  ======================================
 
 The depth ``d`` is the number of leading sampling bits that are 1, starting
 with bit 0 of the sampling function, so ``d`` lies in 0 to ``LEVELS-1`` and the
-digest belongs to levels 0 to ``d``. The sampling function (marked \*) has
-``LEVELS-1`` output bits, 5 in this release.
+digest belongs to levels 0 to ``d``.
 
 Each row ``r`` holds 128 columns of ``LEVELS`` signed 32-bit counters
 ``C[r][c][j]``. A digest adds ``-1`` when ``sgn[r]`` is 1 and ``+1`` otherwise to
@@ -111,6 +133,8 @@ Level                  0    1    2    3    4    5    6    7
 =====================  ===  ===  ===  ===  ===  ===  ===  ===
 ``QUEUE_DEPTH``        12   6    4    2    2    2    2    2
 =====================  ===  ===  ===  ===  ===  ===  ===  ===
+
+Levels 6 and 7 and their queues exist only in the eight-level block.
 
 A write that finds its queue full is dropped and counted as a lost key write,
 and the *lost mark* of its address is set. A write that is accepted into its
@@ -182,8 +206,8 @@ once ``export_valid`` is high, the beat stays unchanged until it is taken. The
 collector may hold ``export_ready`` low for any number of cycles. Nothing is
 lost by a stall, but a long stall can cause overruns.
 
-An export is ``1 + 32 * LEVELS`` beats (193 at 6 levels): a header, then for
-each level from 0 upward and each slot from 0 to 15 an entry of two beats.
+An export is ``1 + 32 * LEVELS`` beats: a header, then for each level from 0
+upward and each slot from 0 to 15 an entry of two beats.
 
 Header beat:
 
@@ -262,9 +286,9 @@ Address   Name             Acc   Contents
 ========  ===============  ====  ==================================================
 
 Seed bits above ``102 + w`` and offset bits above ``w - 1`` read as zero. The
-epoch length is held between a floor of ``4 * (1 + 32 * LEVELS)`` cycles (772 at
-6 levels), four times an export's length, and a cap of ``2^31 - 1``. A write below
-the floor stores the floor. After a core reset the staging and active lengths
+epoch length is held between a floor of ``4 * (1 + 32 * LEVELS)`` cycles, four
+times an export's length, and a cap of ``2^31 - 1``. A write below the floor
+stores the floor. After a core reset the staging and active lengths
 are 1,048,576 cycles, and all seeds and offsets are zero.
 
 A write of COMMIT with bit 0 set marks the staging copy as pending. Say the
@@ -280,8 +304,7 @@ The statistics are 32-bit counters that wrap, cleared by the core reset. A
 read returns the value at the cycle in which the core performs the read.
 EPOCHS counts every epoch end, overruns included. DIGESTS counts digests taken.
 MAX_LATENCY is the largest number of cycles from a digest's pin cycle to the
-first cycle in which its tracker shows the update, which is 13 in this
-release.
+first cycle in which its tracker shows the update (see Latency).
 
 Latency
 -------

@@ -6,8 +6,13 @@ Lucuma-HHD summarizes the flows of one 1.6 Tb/s switch pipeline. It takes one
 three count-sketch rows and ``LEVELS`` nested levels, and keeps the 16 heaviest
 flows of every level in a tracker. At each epoch end the trackers and their
 keys go out on a 128-bit valid/ready export. The block is flat (top module
-``lucuma_hhd``) on ASAP7. This release has ``LEVELS`` = 6, with 18 two-port
-64x64 counter macros and two single-port 256x64 key-store macros.
+``lucuma_hhd``) on ASAP7. The level count is a build option. Release 1.0 has
+``LEVELS`` = 6, with 18 two-port 64x64 counter macros and two single-port
+256x64 key-store macros. The eight-level derivative, to be released as 1.1,
+has 24 counter macros and the same two key-store macros. Figures that depend
+on the level count are given for both where the derivative has them, and
+otherwise belong to release 1.0. Section Level count lists what changes, and
+run R12 is the derivative's first synthesis and floorplan.
 
 Everything seen at the ports and registers is specified in the interface
 specification. This plan covers how the block is built, placed and clocked,
@@ -69,7 +74,7 @@ store.
 Rows
 ~~~~
 
-A row word holds the six 32-bit counters of one column. Each digest reads its
+A row word holds one column's counters, 32 bits a level. Each digest reads its
 column in R0, and R1 forms the word from the macro data and from writes that
 the read cannot see yet. Those are the writes of the three digests ahead. The
 one directly ahead is still in the update loop and is taken through the loop
@@ -255,7 +260,7 @@ or at once while epoch 0 has not started.
      - the column's counters after the update
 
 A row contains ``2 * ceil(L/2)`` wrappers ``hhd_counter_ram``, three lanes by two
-banks at six levels.
+banks at six levels and four lanes by two at eight.
 
 ``hhd_estimator`` (stages 7 to 9, middle)
 
@@ -561,7 +566,7 @@ Memories
      - Organization
    * - Counters
      - ``fakeregfile_64x64`` two-port, 8.36 x 28.0 um, pins on one side edge
-     - 18
+     - 18 at six levels, 24 at eight
      - lane ``l`` holds levels ``2l`` (bits 31:0) and ``2l+1`` (bits 63:32), bank is
        column bit 6, address is column bits 5:0, whole-word writes
    * - Key store
@@ -570,7 +575,8 @@ Memories
      - address {half, level, slot}, ``u_ram_low`` holds key bits 63:0 and
        ``u_ram_high`` key bits 103:64
 
-At six levels the key store uses 2 x 6 x 16 = 192 of its 256 words. The
+At six levels the key store uses 2 x 6 x 16 = 192 of its 256 words, and eight
+levels use all 256. The
 withdrawn ``fakeregfile_128x64`` is removed from the run-time copy of the kit,
 and the set-up fails if any file still names it. The kit has no simulation
 model for these macros, so we wrote our own from the LEF and Liberty pins. The
@@ -618,7 +624,7 @@ Levels  Cells      Against 84,000
 ======  =========  ================
 
 A level costs about 9,200 cells (9,356 from 8 to 7 and 9,112 from 7 to 6), so 6
-is the only count near 84,000, and this release uses it. The netlist of the
+is the only count near 84,000, and release 1.0 uses it. The netlist of the
 release build (run S4) has 82,096 cells, 23,641 of them flops, and 77
 clock gates.
 
@@ -629,9 +635,60 @@ block of run S4 holds 98,731 cells without fill and taps, from 82,096
 synthesized cells (+20.3%). Of the difference, 9,918 are hold buffers, mostly
 on scan paths, and 1,236 are clock buffers. Taps and end caps add 5,051.
 
-A lane holds two levels, so a row needs ``ceil(6/2)`` = 3 lanes in each of two
-banks, and the three rows take 3 x 3 x 2 = 18 counter macros. With the two
-key-store macros that makes 20 (26 at 8 levels, 14 at 4).
+A lane holds two levels, so at six levels a row needs ``ceil(6/2)`` = 3 lanes
+in each of two banks, and the three rows take 3 x 3 x 2 = 18 counter macros.
+With the two key-store macros that makes 20. At eight levels a row needs 4
+lanes, which gives 3 x 4 x 2 = 24 counter macros and 26 in all (14 at 4
+levels).
+
+Level count
+-----------
+
+``LEVELS`` comes from one place, the define ``HHD_LEVELS`` in ``hhd_pkg``. It
+gives ``SKETCH_LEVELS``, the default of the top's ``LEVELS`` parameter, and is 6
+when no define is given. The derivative's design description sets it to 8, and
+make passes it to synthesis, lint, the simulator and equivalence. Any make
+target with ``CONFIG=lucuma_hhd_levels8`` builds the derivative in
+``build/levels8``, with its own sign-off configuration and floorplan settings.
+Without it, make builds release 1.0 in ``build``.
+
+==========================================  ============  =============
+Figure                                      Six levels    Eight levels
+==========================================  ============  =============
+Counter bits in a row word                  192           256
+Lanes in a row, counter macros              3, 18         4, 24
+Macros with the key store                   20            26
+Trackers and write queues                   6             8
+Write-queue entries, their flops            28, 3,052     32, 3,488
+Counters in each half sum of stage 7        3             4
+Counter bits into the estimator             576           768
+Estimate bits to the trackers               192           256
+Hash output bits (sampling bits)            45 (5)        47 (7)
+Key-store words in use                      192           256
+Export entries, beats                       96, 193       128, 257
+Epoch-length floor in cycles                772           1,028
+Synthesized cells                           82,096 (S4)   102,270 (R12)
+Flops                                       23,641        28,959
+Clock gates                                 77            83
+==========================================  ============  =============
+
+Most of the growth is in the two extra trackers. The new levels also bring six
+clock gates: one for each new tracker's shadow and one for each of the four
+new queue entries. The estimator's first stage sums four counters in each half
+instead of three, which adds one carry-save level to that stage.
+
+Run R12 gave 102,270 cells without the 26 macros (102,296 instances with
+them), 16,207.8 um2 of cell area and 6,879.7 um2 of macro area by the Liberty
+views. That is 20,174 cells more than release 1.0, about 10,100 a level. Run
+R1 gave 101,001 cells and 28,545 flops at eight levels on an earlier RTL, so
+the current RTL costs 1,269 cells and 414 flops more at that size.
+
+The pipeline does not change with the level count. Every level's counters,
+sums, median and tracker work side by side in the same stages, so the 13
+stages, the latency of 13 cycles and the delay-line lengths stay as they are.
+The ports and the register map stay too, because the 3-bit depth and level
+fields and the 8-bit key-store address already have room for eight levels.
+The key store keeps its two 256x64 macros, which eight levels fill.
 
 Write queues
 ------------
@@ -657,18 +714,28 @@ Depth                  12   6    4    2    2    2
 
 Level 0 holds the burst exactly and level 1 has two entries to spare. Two is
 the smallest depth that the shift queue is built for. The 28 entries of 109
-bits (key, slot, half) come to 3,052 flops.
+bits (key, slot, half) come to 3,052 flops. At eight levels, levels 6 and 7
+see no insert in the burst either and take depth 2, so the table holds as it
+is, with 32 entries and 3,488 flops.
 
 No depth holds a long run of new flows. An all-new stream makes about two
 inserts a digest (1 + 1/2 + 1/4 + ...) against at most one write a cycle, so
 writes are lost after the burst whatever the depth. A lost write is counted and
 marked, and the flow's next matching digest writes its key again.
 
-The export needs 16 x 6 = 96 key reads. With one port cycle in four it has
-them within 4 x 96 = 384 cycles, and its 193 beats need at least 193 cycles, so
-an export without stalls lasts at most about 390 cycles. That is half the
-epoch-length floor of 772 cycles, so only long stalls of ``export_ready`` can
-cause an overrun.
+The export needs 16 key reads a level. With one port cycle in four a read
+takes at most four cycles, and a beat takes one, so an export without stalls
+lasts a few cycles more than its reads:
+
+======  =========  ======================  =====  ===================  ===========
+Levels  Key reads  Cycles for the reads    Beats  Export, at most      Epoch floor
+======  =========  ======================  =====  ===================  ===========
+6       96         384                     193    about 390 cycles     772
+8       128        512                     257    about 515 cycles     1,028
+======  =========  ======================  =====  ===================  ===========
+
+That is half the epoch-length floor at either level count, so only long
+stalls of ``export_ready`` can cause an overrun.
 
 Timing budgets
 --------------
@@ -677,8 +744,9 @@ The budgets are for SS (0.63 V, 100 C). A register-to-register path has
 735 - 25 = 710 ps of the period after the setup uncertainty. We count about
 40 ps per logic level for LVT cells at fan-out up to four, which is what the
 synthesis paths show, and 25 ps of flop setup. Entries marked (est.) are
-estimates of that kind. Layout figures below are from placement run R3, with
-ideal clocks, estimated wires and the 5% derate, unless a run is named.
+estimates of that kind. Layout figures below are from placement run R3 of
+release 1.0, with ideal clocks, estimated wires and the 5% derate, unless a run
+is named.
 
 Row read path
 ~~~~~~~~~~~~~
@@ -819,13 +887,17 @@ then moved that counter onto a registered copy of ``export_done``. After the
 clock tree and repair, the routed layout of run S4 meets setup by 81.8 ps at
 SS and hold by 4.7 ps at FF on extracted wires.
 
+The eight-level derivative's first placement at SS, before the clock tree,
+came within 1 ps of meeting setup (WNS -0.67 ps), so its RTL was not changed
+for timing.
+
 Floorplan
 ---------
 
 Outline
 ~~~~~~~
 
-The outline was frozen with the RTL and is written into the floorplan
+Release 1.0's outline was frozen with its RTL and is written into the floorplan
 settings as fixed figures: a die of 232.308 x 146.88 um and a core from
 (2.16, 2.16) to (230.148, 144.72) um. A later netlist therefore keeps the die,
 and the floorplan check fails on any layout whose die or core differs from it.
@@ -861,41 +933,79 @@ These figures come from the floorplan stage's log and the synthesis report of
 run R3. After placement, with taps and repair buffers,
 the utilization reads 65.0%.
 
+Outline of the eight-level derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's outline follows the same rule from its own first synthesis
+and floorplan, and is frozen in its floorplan settings as a die of
+258.012 x 163.08 um (42,076.6 um2) and a core from (2.16, 2.16) to
+(255.852, 160.92) um. The floorplan check reads the same settings, so it holds
+the derivative's layouts to these figures. Run R12 gives:
+
+==================================================  ===================
+Quantity                                            Value
+==================================================  ===================
+Synthesized cell area                               16,207.8 um2
+Cell area with 28,959 flops at scan size            18,319 um2
+Macro area, 24 x 8.36 x 28.0 + 2 x 16.72 x 42.0     7,022.4 um2
+Core area at 63%                                    40,224 um2
+Core, width x height                                253.69 x 158.76 um
+Rows                                                588
+Utilization, aspect ratio                           62.9%, 1.60:1
+Die, with a 2.16 um margin on each side             258.01 x 163.08 um
+==================================================  ===================
+
+The core width is sqrt(40,224 x 1.6) = 253.69 um, rounded up to 253.692 um on
+the site grid, and the height is 40,224 / 253.692 = 158.56 um, rounded up to
+158.76 um. The scan swap adds 2,111 um2. The macro area in the rule is taken
+from the macro outlines, not from the 6,879.7 um2 that the Liberty views give.
+
 Macro band
 ~~~~~~~~~~
 
 The counter macros sit flush with the north edge in two tiers, bank 1 above
-bank 0, which makes the band 56 um tall (y from 88.66 to 144.69 um). Each row
-takes a third of the width, row 0 west, row 1 in the centre and row 2 east.
-Within a row the lanes form mirrored pairs. Lane 0 is placed MY with its pins on
-the east edge, and lane 1 is placed R0 with its pins on the west edge, across a
-logic channel. Lane 2 starts a second pair whose R0 place stays empty, so the
-row logic can also spread east of it. With six pairs across the core the channel
-is (227.99 - 12 x 8.36) / 6 = 21.28 um. A channel must hold at least 18.4 um,
-which is 14 um of row and a 2 um halo on each side, with 0.4 um to spare,
-because tap insertion leaves a row segment under 14 um without a tap. Macro
-origins are snapped to the 0.048 um M4 pitch so that every macro pin lies on a
-track.
+bank 0, which makes the band 56 um tall. Each row takes a third of the width,
+row 0 west, row 1 in the centre and row 2 east. Within a row the lanes form
+mirrored pairs. Lane 0 is placed MY with its pins on the east edge, and lane 1
+is placed R0 with its pins on the west edge, across a logic channel. Lanes 2
+and 3 form a second pair in the same way. At six levels there is no lane 3, so
+its R0 place stays empty and the row logic can also spread east of lane 2.
+Either way six pairs span the core, and each channel gets a sixth of the width
+that the 12 macro columns leave:
+
+===============  =====================================  =====================================
+Figure           Six levels                             Eight levels (R12)
+===============  =====================================  =====================================
+Band, y          88.66 to 144.69 um                     104.83 to 160.91 um
+Counter macros   18                                     24
+Channel          (227.99 - 12 x 8.36) / 6 = 21.28 um    (253.692 - 12 x 8.36) / 6 = 25.56 um
+===============  =====================================  =====================================
+
+A channel must hold at least 18.4 um, which is 14 um of row and a 2 um halo on
+each side, with 0.4 um to spare, because tap insertion leaves a row segment
+under 14 um without a tap. Macro origins are snapped to the 0.048 um M4 pitch
+so that every macro pin lies on a track.
 
 The channels carry a 60% partial blockage during global placement, so that the
-macro clock leaf buffers and the hold buffers on the 1,552 macro inputs still
-fit. The macros' input hold requirement is 50 ps at every corner.
+macro clock leaf buffers and the hold buffers on the macro inputs (1,552 in
+release 1.0) still fit. The macros' input hold requirement is 50 ps at every
+corner.
 
 Middle and south
 ~~~~~~~~~~~~~~~~
 
-Below the band the estimator sits under the centre row, and the six trackers
-spread beneath it. The digest input, the hash and the key window sit in the
-south-west above the digest pins. The two key-store macros sit side by side at
-the east end of the export pins (y from 12.96 to 54.96 um), ``u_ram_high`` placed
-MY and ``u_ram_low`` placed R0 against the east edge, with a 19.44 um channel
-between their pin edges for the drain and read logic (DR-10). A 10.8 um band
-below them holds the export register slice at the pins.
+Below the band the estimator sits under the centre row, and the trackers spread
+beneath it. The digest input, the hash and the key window sit in the south-west
+above the digest pins. The two key-store macros sit side by side at the east
+end of the export pins (y from 12.96 to 54.96 um at both level counts),
+``u_ram_high`` placed MY and ``u_ram_low`` placed R0 against the east edge,
+with a 19.44 um channel between their pin edges for the drain and read logic
+(DR-10). A 10.8 um band below them holds the export register slice at the pins.
 
 The data run north and back. The hash results go north (21 column bits, three
-signs and a 3-bit depth), the rows' 576 counter bits collapse to 192 estimate
-bits in the middle, and only tracker events and the export come south. The
-key never leaves the south.
+signs and a 3-bit depth), the rows' counter bits (576 at six levels, 768 at
+eight) collapse to a third as many estimate bits in the middle, and only
+tracker events and the export come south. The key never leaves the south.
 
 Placement by unit
 ~~~~~~~~~~~~~~~~~
@@ -904,7 +1014,7 @@ Placement by unit
    :width: 700
    :alt: Placed cells coloured by unit
 
-The picture shows the placed cells of the signed-off layout coloured by unit:
+The picture shows the placed cells of the release 1.0 layout coloured by unit:
 hash and input green, trackers yellow, row 0 cyan, row 1 magenta, row 2 red,
 estimator dark green, register port purple, key store and export blue. It is
 drawn by ``scripts/unit_picture.tcl`` (``make pictures``) from the routed DEF.
@@ -973,9 +1083,16 @@ All pins sit on the die edge, spread evenly over their stretch.
 
 The south groups keep 2 um from the core corners and from the middle of the
 edge. The west pins stop 2 um below the halo of the macro band, which is flush
-with the west edge. At the current outline the digest pins are 1.05 um apart,
-the export pins 0.85 um and the west pins 0.71 um, which puts ``clk`` at about
-y = 60 um.
+with the west edge. The pitches follow from the outline:
+
+=====================  ============  ==================
+Pins                   Six levels    Eight levels (R12)
+=====================  ============  ==================
+Digest, apart          1.05 um       1.17 um
+Export, apart          0.85 um       0.94 um
+West, apart            0.71 um       0.85 um
+``clk``, y             about 60 um   about 71 um
+=====================  ============  ==================
 
 Clocking
 --------
@@ -1003,10 +1120,13 @@ Clocking
 The two clocks are asynchronous, and only the register port crosses between
 them.
 
-One tree from the west ``clk`` pin reaches 23,559 flops, 77 clock gates and the 20
-macros, on M4 to M7. About 10,700 of the flops sit behind the clock gates: the
-tracker shadows (4,704), the write queues (3,052), the key window (1,664) and the
-staging and active copies of the registers (1,272). A counter macro's ``rclk``
+In release 1.0 one tree from the west ``clk`` pin reaches 23,559 flops, 77 clock
+gates and the 20 macros, on M4 to M7. About 10,700 of the flops sit behind the
+clock gates: the tracker shadows (4,704), the write queues (3,052), the key
+window (1,664) and the staging and active copies of the registers (1,272). At
+eight levels the shadows grow to 6,272 flops, the queues to 3,488 and the
+register copies to 1,280, so about 12,700 flops sit behind 83 gates, and the
+tree also reaches 26 macros. A counter macro's ``rclk``
 and ``wclk`` are both tied to ``clk`` and load 25 fF each. Each macro therefore
 gets a leaf buffer of its own, hung on the register tree one level above the
 leaf buffers of its lane's R1 and R2 flops. Hung at the same depth as those
@@ -1114,8 +1234,9 @@ Static IR drop must stay within 3% per rail. The drop analysis adds 1.5 mW per
 64x64 macro and 2.0 mW per 256x64 macro to the power from the sustained
 workload's activity. The macros' own Liberty views also carry internal power,
 7.33 mW for a counter macro at 1.36 GHz and 3.66 mW for a key-store macro, so
-a counter macro draws about 9 mW, or 12.8 mA. The 20 macros take 173 of the
-219 mW on 16% of the die, and the grid is built for that current density.
+a counter macro draws about 9 mW, or 12.8 mA. In release 1.0 the 20 macros take
+173 of the 219 mW on 16% of the die, and the grid is built for that current
+density.
 
 With M7 at 21.6 um, M8 and M9 at 21.6 um and three or four M5 straps over
 each counter macro, the drop was 5.72% on VDD (run S1), worst under the macros.
