@@ -29,10 +29,10 @@ $(CLOCK_GATE_MODELS): $(KIT_READY) scripts/clock_gate_models.tcl
 NETLIST_MODELS = $(CELL_MODELS) $(CLOCK_GATE_MODELS) $(sort $(wildcard tb/macros/*.sv))
 
 .PHONY: checks check-scan check-scan-fails check-scan-order-fails check-views check-views-fails check-reset check-reset-rtl check-reset-netlist \
-	check-reset-fails check-targets check-targets-fails equiv-synth equiv-layout equiv-layout-pair
+	check-reset-fails check-targets check-targets-fails equiv-synth equiv-layout equiv-layout-pair check-levels-fails
 
 checks: check-scan check-scan-fails check-scan-order-fails check-reset check-reset-fails \
-	check-targets check-targets-fails check-views check-views-fails equiv-synth equiv-layout
+	check-targets check-targets-fails check-views check-views-fails equiv-synth equiv-layout check-levels-fails
 
 # Netlist of the layout
 $(LAYOUT_NETLIST): $(LAYOUT_DEF) scripts/write_netlist.tcl
@@ -173,3 +173,20 @@ check-views-fails: check-views
 	fi
 	grep -E '^FAIL  \w+\[[0-9]+\] (setup|hold)' $(VIEW_CHECK_DIR)/bad/shifted.log
 	echo "view checks failed on the moved pin, the pin on M6 and the shifted arc, as they must"
+
+# Level count
+# The top's default is fixed at a count other than this configuration's: six
+# for the derivative, eight for release 1.0. The testbench must stop at its
+# PARAMS read after reset, naming both counts.
+CONFIG_LEVELS := $(patsubst HHD_LEVELS=%,%,$(filter HHD_LEVELS=%,$(RTL_DEFINES)))
+WRONG_LEVELS := $(if $(filter-out 6,$(CONFIG_LEVELS)),6,8)
+
+check-levels-fails:
+	tclsh tests/cases/fix_top_levels.tcl rtl/lucuma_hhd.sv $(CHECKS_DIR)/levels_bad/lucuma_hhd.sv $(WRONG_LEVELS)
+	if timeout 300 $(SIM) $(filter-out rtl/lucuma_hhd.sv,$(BENCH_FILES)) $(CHECKS_DIR)/levels_bad/lucuma_hhd.sv \
+	        +test=workload > $(CHECKS_DIR)/levels_bad/bench.log 2>&1; then \
+	    echo "testbench passed a top fixed at $(WRONG_LEVELS) levels"; exit 1; \
+	fi
+	grep -E '^MISMATCH .*level count: PARAMS gives $(WRONG_LEVELS) levels, the model has [0-9]+$$' $(CHECKS_DIR)/levels_bad/bench.log
+	grep -E '^BENCH FAIL' $(CHECKS_DIR)/levels_bad/bench.log
+	echo "testbench failed on a top fixed at $(WRONG_LEVELS) levels, as it must"
