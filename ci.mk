@@ -4,7 +4,6 @@ SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 LAYOUT_CHECKS ?= constrained,exceptions,sdc,macros,grid,routing,slack
-CI_LOG := $(LOGS)/ci_summary.txt
 
 .PHONY: function layout-checks check-floorplan check-floorplan-fails early ci
 
@@ -39,25 +38,53 @@ early: $(PNR_DIR)/4_place.def
 layout-checks: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/layout -j $(THREADS)
 
-# Every step runs, and the summary counts them.
-CI_STEPS := function finish gds check-floorplan check-floorplan-fails early layout-checks \
-	check-scan check-scan-fails check-reset check-reset-fails check-targets check-targets-fails \
-	equiv-layout
+# Landing checks of both configurations in two lanes side by side. The
+# layout lane runs the flow, which is pinned at eight threads, and the checks
+# of each routed layout. The function lane runs the sign-off command's
+# function checks and the simulations of the RTL with FUNCTION_THREADS, and
+# needs nothing that the other lane builds. Every step
+# runs, its output goes to its own log, and the summary counts them.
+CI_CONFIGS := lucuma_hhd lucuma_hhd_levels8
+CI_LAYOUT_STEPS := finish gds check-floorplan check-floorplan-fails early layout-checks \
+	check-scan check-scan-fails check-reset-netlist check-targets check-targets-fails equiv-layout
+CI_FUNCTION_STEPS := function check-reset-rtl check-reset-fails check-levels-fails
+CI_DIR := build/ci
+CI_LOG := $(CI_DIR)/summary.txt
+FUNCTION_THREADS ?= 6
 
-ci: | $(LOGS)
-	: > $(CI_LOG)
-	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        echo "PASS $$step" >> $(CI_LOG); \
-	    else \
-	        echo "FAIL $$step" >> $(CI_LOG); \
-	    fi; \
+# $(call ci_lane,STEPS,THREADS)
+ci_lane = for config in $(CI_CONFIGS); do \
+	    for step in $(1); do \
+	        log=$(CI_DIR)/$$config-$$step.log; \
+	        start=$$(date +%s); \
+	        if $(MAKE) --no-print-directory CONFIG=$$config THREADS=$(2) $$step > $$log 2>&1; then \
+	            verdict=PASS; \
+	        else \
+	            verdict=FAIL; \
+	            tail -40 $$log; \
+	        fi; \
+	        echo "$$verdict $$config $$step ($$(( $$(date +%s) - start )) s)" | tee -a $(CI_LOG); \
+	    done; \
 	done
-	cat $(CI_LOG)
+
+.PHONY: ci-layout-lane ci-function-lane
+ci-layout-lane:
+	$(call ci_lane,$(CI_LAYOUT_STEPS),$(THREADS))
+
+ci-function-lane:
+	$(call ci_lane,$(CI_FUNCTION_STEPS),$(FUNCTION_THREADS))
+
+ci:
+	mkdir -p "$$(readlink -m build)" $(CI_DIR)
+	: > $(CI_LOG)
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 2 ci-layout-lane ci-function-lane || true; \
+	echo "CI time $$(( $$(date +%s) - start )) s" | tee -a $(CI_LOG)
+	sort -k2,2 -s $(CI_LOG) | grep -E '^(PASS|FAIL)'
 	passed=$$(grep -c '^PASS' $(CI_LOG) || true); \
 	failed=$$(grep -c '^FAIL' $(CI_LOG) || true); \
 	echo "$$passed passed, $$failed failed"; \
-	test "$$failed" -eq 0
+	test "$$failed" -eq 0 -a "$$passed" -gt 0
 
 # Whole sign-off from a clean checkout: every stage to GDS, the hand-off set
 # with its checks, the project's own checks, then the sign-off command.
