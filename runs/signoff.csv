@@ -14,3 +14,18 @@ lucuma_hhd,setup_slack_ns,0.081756
 lucuma_hhd,synth_cells,82096
 lucuma_hhd,timed_endpoints,98126
 lucuma_hhd,wire_length_um,660323
+lucuma_hhd_levels8,bench_digests_per_cycle,1
+lucuma_hhd_levels8,bench_update_latency_cycles,13
+lucuma_hhd_levels8,cell_area_um2,20282.7
+lucuma_hhd_levels8,core_area_um2,40276.1
+lucuma_hhd_levels8,die_area_um2,42076.6
+lucuma_hhd_levels8,excepted_endpoints,2952
+lucuma_hhd_levels8,exceptions,8
+lucuma_hhd_levels8,hold_slack_ns,0.003351
+lucuma_hhd_levels8,max_delays_ns,0.735
+lucuma_hhd_levels8,period_ns,0.735
+lucuma_hhd_levels8,power_mw,283.099
+lucuma_hhd_levels8,setup_slack_ns,0.05657
+lucuma_hhd_levels8,synth_cells,102270
+lucuma_hhd_levels8,timed_endpoints,120350
+lucuma_hhd_levels8,wire_length_um,811634
