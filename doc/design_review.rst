@@ -124,3 +124,46 @@ clock checks on the same layout.
      - Writes to the staging copy are ignored while a commit is pending, and
        the pending bit is readable.
      - ``reseed``
+
+Eight-level derivative
+----------------------
+
+The derivative was read against the requirements, the plan, the as-built
+release and the derivative's limits, working cases from six levels to eight.
+The RTL scales with the level count, and the findings lie around it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D8-1
+     - The level count reached synthesis, lint and equivalence only. The top's
+       default, the model and the testbenches stayed at six, so the bench
+       passed six-level RTL while the netlist had eight, and sign-off would
+       fail the export length (257 beats against 193) and the epoch-length
+       floor (1,028 against 772).
+     - high
+     - The level count is one define of the RTL package, set by each
+       configuration's design description. The model takes it from the
+       package, and the bench compares PARAMS with the model after reset.
+     - ``check-levels-fails``; the twelve runs at eight levels in S8
+   * - D8-2
+     - Both configurations run one after the other in CI take about 54
+       minutes against the 30-minute aim.
+     - low
+     - The landing checks run a layout lane and a function lane side by side,
+       with the flow pinned at eight threads.
+     - CI time in run record r14
+   * - D8-3
+     - The chip's share of the 3% drop was set for release 1.0's 218.8 mW. At
+       eight levels the block draws more, so the same chip grid drops more
+       and the sum passes 3%.
+     - low
+     - The derivative's integration notes give the chip's share from its own
+       drop analysis, as a current and a grid resistance.
+     - power and IR checks in S8; integration notes, Power

@@ -15,6 +15,11 @@ register) and holds 20 SRAM macros: 18 ``fakeregfile_64x64`` and two
 227.99 x 142.56 um and a die of 232.31 x 146.88 um. The port behaviour is
 specified in the interface specification, and the design in the design plan.
 
+An eight-level derivative of the same RTL, to be released as 1.1, holds the
+26 macros that the specification plans. Everything below is release 1.0's
+unless it says otherwise, and section Eight-level derivative gives what
+differs there.
+
 This is release 1.0 of the block, built from commit 9b05aeb. A whole
 sign-off run from a clean checkout of that commit (run S4) gave SIGNOFF PASS,
 and the release run S5 gave SIGNOFF PASS with the release bars and nothing
@@ -304,8 +309,8 @@ synthesized cells, six levels come nearest 84,000, so the block has six levels,
 six trackers and 20 macros (18 counter macros and two key-store macros)
 instead of eight, eight and 26. The interface is the same at every level count,
 and the PARAMS register gives the level count to software. The release netlist
-has 82,096 cells. A chip team that needs eight levels should expect
-about 101,000 cells and a larger outline.
+has 82,096 cells. The eight-level derivative below has 102,270 cells and a
+larger outline.
 
 Open items
 ----------
@@ -328,3 +333,48 @@ Open items
   larger hold repair margin.
 - The Liberty models are checked against the block only for the budgeted
   ports at the slow and fast corners.
+
+Eight-level derivative
+----------------------
+
+The derivative is built from the same RTL with the level count set to eight
+by its design description (``make CONFIG=lucuma_hhd_levels8``). Its ports,
+register map, constraints, clocks, resets and pin order are release 1.0's.
+PARAMS reads 8, an export record is 257 beats, and the epoch length has a
+floor of 1,028 cycles (interface specification, Level count). Its whole
+sign-off run S8 gave SIGNOFF PASS, and the release run S9 applied the release
+bars to the same build.
+
+=============================  ===========================  ===========================
+Item                           Release 1.0                  Eight levels
+=============================  ===========================  ===========================
+Macros                         18 + 2                       24 + 2
+Synthesized cells              82,096                       102,270
+Die                            232.31 x 146.88 um           258.012 x 163.08 um
+Core                           227.99 x 142.56 um           253.692 x 158.76 um
+Digest, export, west pitch     1.05, 0.85, 0.71 um          1.17, 0.94, 0.85 um
+Scan chains 0 to 14, 15        1,570 or 1,571, 81 flops     1,925 or 1,926, 81 flops
+Setup at SS, hold at FF        +81.8, +4.7 ps (S4)          +56.6, +3.4 ps (S8)
+Workload power                 218.8 mW                     283.1 mW
+Block drop, VDD / VSS          1.49% / 1.44%                1.38% / 1.45%
+Views                          ``build/handoff``            ``build/levels8/handoff``
+=============================  ===========================  ===========================
+
+Every view of section Views is built the same way into ``build/levels8``. The
+view check passed all 312 budgeted port bits within 0.62 ps on S8's layout.
+
+The chip's share of the drop must be set from the derivative's own figures,
+because the block draws more current than release 1.0. The power analysis
+runs at the typical corner, at 0.7 V, so 283.1 mW is about 404 mA per rail.
+The block's own drop reaches 1.45% on VSS, which leaves the chip 1.55% of the
+3%, about 10.9 mV. The chip grid from the bumps to the block's M9 pins must
+therefore have an effective resistance of at most about 27 mOhm per rail at
+this current. A chip grid sized for release 1.0 (10.5 mV at 313 mA, about
+34 mOhm) would drop about 13.6 mV here, 1.94%, and the sum would pass 3%.
+
+Hold at FF passes by 3.4 ps on the block's own parasitics, less than release
+1.0's 4.7 ps. The worst hold path is the digest input ``digest_key[59]``, on
+which sign-off's extraction reads about 3.6 ps worse than the router's. The
+flow's repair aims 4 ps above its 3 ps margin in the derivative (run record
+r12). A chip team that times the block flat should repair hold there.
+

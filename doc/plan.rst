@@ -593,7 +593,10 @@ to the first cycle in which the tracker shows the update. A digest at the pins
 in cycle -1 enters stage 0 in cycle 0, and the stage-11 loop writes its entry at
 the end of cycle 11, so the tracker shows it in cycle 12. That is
 12 - (-1) = 13 cycles against the specification's bound of 15, with two cycles
-left for wire stages that layout may need (DR-6).
+left for wire stages that layout may need (DR-6). The stages are the same at
+eight levels: the estimator's wider first stage fits its cycle, and the
+derivative's workload run measured 13 cycles too (run S8), so the two spare
+cycles are still unused.
 
 The 16-slot key window holds a key long enough for the bound. The key is written
 at the end of cycle 0 and overwritten by the next digest with the same tag at the
@@ -1055,6 +1058,43 @@ planned regions:
   rather than beside the key-store macros. A queue entry stores a 104-bit key
   read from the window, so the wide data stays near the window, and only the
   drain, one key a cycle, crosses about 100 um east to the macros.
+
+The eight-level derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. image:: images/units_levels8.png
+   :width: 700
+   :alt: Placed cells of the eight-level derivative coloured by unit
+
+The same picture of the derivative's routed layout (run S8) shows twelve macro
+columns in two tiers, four lanes to a row as two mirrored pairs, and the
+key-store pair in the south-east as at six levels. The units' boxes:
+
+=====================  ======  =====================  ==============================
+Unit                   Cells   x (um)                 y (um)
+=====================  ======  =====================  ==============================
+Hash and input         11,163  6 to 77                4 to 53
+Register port          4,040   3 to 54                12 to 50
+Row 0                  4,717   10 to 77               90 to 153
+Row 1                  4,564   84 to 161              82 to 152
+Row 2                  4,745   179 to 248             90 to 152
+Estimator              10,748  26 to 233              86 to 142
+Trackers               51,742  89 to 243              10 to 90
+Key window             1,680   3 to 61                44 to 92
+Write queues           3,552   24 to 78               54 to 92
+Export                 1,206   163 to 249             3 to 15
+=====================  ======  =====================  ==============================
+
+The units keep the places they have at six levels, and the same three spread
+for the same reasons. The estimator again lies in all three rows' channels,
+because its first stage now sums four counters of its own row in each half.
+The trackers grow from 38,229 to 51,742 cells and take the whole width
+between the band and the south edge east of the hash, around the key-store
+pair. The key window and queues sit a little further north than at six
+levels, because the hash and register port take the taller south-west corner
+of the larger die. Each row's logic stays under its own four lanes, and the
+wider channels (25.56 um) hold the macro clock leaves and the hold buffers on
+the macro inputs.
 
 Pins
 ~~~~

@@ -5,7 +5,8 @@ Each row is one run of the flow or of the sign-off command. WNS and TNS are
 setup at SS in functional mode, hold is the worst hold slack at FF, and a dash
 means the run did not reach that figure. Area is standard-cell area without
 macros. A record of each run that decided something is linked in the last
-column.
+column. Runs R12 and later on eight levels are the derivative's, and their
+figures are recorded under ``lucuma_hhd_levels8``.
 
 .. list-table::
    :header-rows: 1
@@ -177,6 +178,47 @@ column.
      - 16,422
      - `r11_reproduction`_
 
+   * - R12
+     - 5b9f864, eight levels
+     - GDS, sign-off subset
+     - +56.6
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 20,318
+     - `r12_levels8_first_layout`_
+   * - R13
+     - 294efd5, eight levels
+     - GDS, sign-off slack check
+     - +56.6
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - -
+     - `r12_levels8_first_layout`_
+   * - S8
+     - c5b9baf, eight levels, clean checkout
+     - whole sign-off, PASS, recorded
+     - +56.6
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 20,283
+     - `r13_levels8_signoff`_
+   * - S9
+     - 683eb66, eight levels, S8's build
+     - release sign-off
+     - +56.6
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 20,283
+     - `r13_levels8_signoff`_
+
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_shadow_read: r02_shadow_read.rst
 .. _r03_early_sdc: r03_early_sdc.rst
@@ -188,3 +230,5 @@ column.
 .. _r09_clean_signoff: r09_clean_signoff.rst
 .. _r10_release: r10_release.rst
 .. _r11_reproduction: r11_reproduction.rst
+.. _r12_levels8_first_layout: r12_levels8_first_layout.rst
+.. _r13_levels8_signoff: r13_levels8_signoff.rst
