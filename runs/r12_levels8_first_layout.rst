@@ -33,6 +33,26 @@ Counter channels                           25.56 um
 The derivative's sign-off configuration holds the die area to at most
 42,077 um2 as a goal.
 
+Flops by unit, counted in the two synthesized netlists by the first part of
+each register's instance name (release 1.0's netlist is S4's):
+
+=====================  ===========  ============  ==========
+Unit                   Six levels   Eight levels  Difference
+=====================  ===========  ============  ==========
+trackers               11,592       15,414        +3,822
+key store and export   6,367        6,873         +506
+rows                   2,355        2,943         +588
+estimator              1,200        1,586         +386
+register port          1,603        1,611         +8
+hash and input         518          526           +8
+other                  6            6             0
+all                    23,641       28,959        +5,318
+=====================  ===========  ============  ==========
+
+Two trackers take almost three quarters of the growth, 1,911 flops each for
+their entries, shadow and order matrix. The rows and the estimator grow with
+the 256-bit word, and the key store with two more write queues.
+
 Cells by unit on the routed layout, from the unit picture (the unit of a
 logic cell without a name is that of most of its named loads):
 
