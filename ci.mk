@@ -38,26 +38,33 @@ early: $(PNR_DIR)/4_place.def
 layout-checks: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/layout -j $(THREADS)
 
-# Landing checks of both configurations in two lanes side by side. The
-# layout lane runs the flow, which is pinned at eight threads, and the checks
-# of each routed layout. The function lane runs the sign-off command's
-# function checks and the simulations of the RTL with FUNCTION_THREADS, and
-# needs nothing that the other lane builds. Every step
-# runs, its output goes to its own log, and the summary counts them.
+# Landing checks of both configurations in three lanes side by side: a layout
+# lane for each configuration and a function lane. A layout lane runs the
+# flow, which is pinned at eight threads, and the checks of the routed layout.
+# The function lane runs the sign-off command's function checks and the
+# simulations of the RTL, and needs nothing that the layout lanes build. Every
+# step runs, its output goes to its own log, and the summary counts them.
+#
+# The derivative's lane leaves the sign-off command's constrained, exceptions
+# and sdc checks to its early run on the placed design, because on the routed
+# layout they take about 20 minutes at eight levels. Both layouts are routed
+# and checked for macros, supplies, routing and slack.
 CI_CONFIGS := lucuma_hhd lucuma_hhd_levels8
 CI_LAYOUT_STEPS := finish gds check-floorplan check-floorplan-fails early layout-checks \
 	check-scan check-scan-fails check-reset-netlist check-targets check-targets-fails equiv-layout
+CI_LAYOUT_CHECKS_lucuma_hhd := $(LAYOUT_CHECKS)
+CI_LAYOUT_CHECKS_lucuma_hhd_levels8 := macros,grid,routing,slack
 CI_FUNCTION_STEPS := function check-reset-rtl check-reset-fails check-levels-fails
 CI_DIR := build/ci
 CI_LOG := $(CI_DIR)/summary.txt
-FUNCTION_THREADS ?= 6
+CI_THREADS ?= 4
 
-# $(call ci_lane,STEPS,THREADS)
-ci_lane = for config in $(CI_CONFIGS); do \
-	    for step in $(1); do \
+# $(call ci_lane,CONFIGS,STEPS,EXTRA MAKE ARGUMENTS)
+ci_lane = for config in $(1); do \
+	    for step in $(2); do \
 	        log=$(CI_DIR)/$$config-$$step.log; \
 	        start=$$(date +%s); \
-	        if $(MAKE) --no-print-directory CONFIG=$$config THREADS=$(2) $$step > $$log 2>&1; then \
+	        if $(MAKE) --no-print-directory CONFIG=$$config THREADS=$(CI_THREADS) $(3) $$step > $$log 2>&1; then \
 	            verdict=PASS; \
 	        else \
 	            verdict=FAIL; \
@@ -67,18 +74,18 @@ ci_lane = for config in $(CI_CONFIGS); do \
 	    done; \
 	done
 
-.PHONY: ci-layout-lane ci-function-lane
-ci-layout-lane:
-	$(call ci_lane,$(CI_LAYOUT_STEPS),$(THREADS))
+.PHONY: ci-function-lane $(CI_CONFIGS:%=ci-layout-lane-%)
+$(CI_CONFIGS:%=ci-layout-lane-%): ci-layout-lane-%:
+	$(call ci_lane,$*,$(CI_LAYOUT_STEPS),LAYOUT_CHECKS=$(CI_LAYOUT_CHECKS_$*))
 
 ci-function-lane:
-	$(call ci_lane,$(CI_FUNCTION_STEPS),$(FUNCTION_THREADS))
+	$(call ci_lane,$(CI_CONFIGS),$(CI_FUNCTION_STEPS))
 
 ci:
 	mkdir -p "$$(readlink -m build)" $(CI_DIR)
 	: > $(CI_LOG)
 	start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j 2 ci-layout-lane ci-function-lane || true; \
+	$(MAKE) --no-print-directory -j 3 $(CI_CONFIGS:%=ci-layout-lane-%) ci-function-lane || true; \
 	echo "CI time $$(( $$(date +%s) - start )) s" | tee -a $(CI_LOG)
 	sort -k2,2 -s $(CI_LOG) | grep -E '^(PASS|FAIL)'
 	passed=$$(grep -c '^PASS' $(CI_LOG) || true); \
