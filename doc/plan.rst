@@ -1345,5 +1345,13 @@ Weaknesses
 - Not exercised by the testbench: a commit before epoch 0 whose epoch 0 starts
   within four cycles of the core's write, a request held high through the end
   of a configuration reset, and counter wrap.
+- The last case of the ``lost_keys`` run, an older write queued and a newer
+  one dropped for the same address, needs level 0's queue to be full at one
+  exact digest, which depends on how many queue writes the other levels make.
+  At eight levels the first attempt missed it by one write, so the run now
+  repeats the sequence once an epoch, one digest earlier each time, until the
+  model has seen the drop and the key's return (at most 16 tries). Six levels
+  hit it on the first try and eight on the second. The run fails if no try
+  reaches the case.
 - Scan is checked by shifting through every chain. No test patterns were
   generated, so fault coverage is not known.

@@ -219,6 +219,17 @@ figures are recorded under ``lucuma_hhd_levels8``.
      - 20,283
      - `r13_levels8_signoff`_
 
+   * - S10
+     - c5b9baf, six levels, clean checkout
+     - whole sign-off, PASS
+     - +81.8
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 16,422
+     - `r14_both_configurations`_
+
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_shadow_read: r02_shadow_read.rst
 .. _r03_early_sdc: r03_early_sdc.rst
@@ -232,3 +243,4 @@ figures are recorded under ``lucuma_hhd_levels8``.
 .. _r11_reproduction: r11_reproduction.rst
 .. _r12_levels8_first_layout: r12_levels8_first_layout.rst
 .. _r13_levels8_signoff: r13_levels8_signoff.rst
+.. _r14_both_configurations: r14_both_configurations.rst
