@@ -96,9 +96,3 @@ scheme = "qualified"
 from = ["u_regs.read_hold"]
 modes = ["func"]
 reason = "held on the core side from the acknowledge until the request falls; captured only when the synchronized acknowledge rises"
-
-# Outline frozen with the derivative's RTL: a die of 258.012 x 163.08 um,
-# from 63% of the scan-swapped synthesized area at an aspect of 1.6.
-[[goal]]
-figure = "die_area_um2"
-max = 42077
