@@ -276,14 +276,18 @@ Address   Name             Acc   Contents
 0x010+    SEED             RW    staging seeds and offsets, 8 words a function:
                                  address ``0x010 + 8*f + n``, with ``n`` 0 to 3 for
                                  seed bits ``32n+31`` to ``32n`` and ``n`` = 4 for the offset
-0x080     DIGESTS          RO    digests taken
-0x081     EPOCHS           RO    epochs ended
-0x082     EXPORTS          RO    exports whose last beat was taken
-0x083     OVERRUNS         RO    overruns
-0x084     KEY_WRITES       RO    key writes accepted into a queue
-0x085     KEY_WRITES_LOST  RO    key writes lost to a full queue
-0x086     MAX_LATENCY      RO    largest digest-to-tracker latency seen, in cycles
+0x080     DIGESTS          RC    digests taken
+0x081     EPOCHS           RC    epochs ended
+0x082     EXPORTS          RC    exports whose last beat was taken
+0x083     OVERRUNS         RC    overruns
+0x084     KEY_WRITES       RC    key writes accepted into a queue
+0x085     KEY_WRITES_LOST  RC    key writes lost to a full queue
+0x086     MAX_LATENCY      RC    largest digest-to-tracker latency seen, in cycles
 ========  ===============  ====  ==================================================
+
+RC marks a statistic. It is read-only in releases 1.0 and 1.1, where a write
+to it is ignored. From release 1.0.1 on, a write to it clears it (see
+Clearing a statistic).
 
 Seed bits above ``102 + w`` and offset bits above ``w - 1`` read as zero. The
 epoch length is held between a floor of ``4 * (1 + 32 * LEVELS)`` cycles, four
@@ -305,6 +309,57 @@ read returns the value at the cycle in which the core performs the read.
 EPOCHS counts every epoch end, overruns included. DIGESTS counts digests taken.
 MAX_LATENCY is the largest number of cycles from a digest's pin cycle to the
 first cycle in which its tracker shows the update (see Latency).
+
+Each statistic takes an event at the end of a fixed core cycle, its *count
+cycle*, and a read performed in cycle ``w`` shows the events whose count
+cycle is before ``w``:
+
+===================  =================================================  ===========
+Statistic            Event                                              Count cycle
+===================  =================================================  ===========
+DIGESTS              a digest taken at the pins in cycle ``t``          ``t + 3``
+EPOCHS, OVERRUNS     an epoch end, with ``b`` the new epoch's first     ``b + 3``
+                     pin cycle
+EXPORTS              the last beat of an export taken in cycle ``x``    ``x + 3``
+KEY_WRITES,          a key write of the digest at the pins in cycle     ``t + 15``
+KEY_WRITES_LOST      ``t``, offered at the end of cycle ``t + 13``
+MAX_LATENCY          the digest at the pins in cycle ``t``              ``t + 15``
+===================  =================================================  ===========
+
+Clearing a statistic
+~~~~~~~~~~~~~~~~~~~~
+
+From release 1.0.1 on, a write to the address of a statistic clears that
+statistic, whatever the write data. Only the addressed statistic changes.
+The other statistics, the epoch number and digest count in the export header,
+and every other register keep their values and behaviour, so a clear of
+EPOCHS does not change the numbering of exports.
+
+A clear performed in core cycle ``w`` takes away exactly what a read performed
+in cycle ``w`` would return. The events whose count cycle is ``w`` are not part
+of that value, so they are kept and start the new count. From cycle ``w + 1``
+on, a counter therefore reads the number of its events whose count cycle is
+``w`` or later, and MAX_LATENCY reads the largest latency among those
+digests, or zero if there are none. No event is ever lost or counted twice by
+a clear.
+
+The register port's timing decides the cycle ``w``. In simulation, where the
+synchronizers take no extra cycle, the core performs an access in the core
+cycle that ends at the third rising edge of ``clk`` after the rising edge of
+``cfg_clk`` at which ``cfg_req`` is first sampled high. A ``clk`` edge at the
+same instant as that ``cfg_clk`` edge does not count. In silicon the
+synchronizer can add one core cycle, so the host sees a clear as taking
+effect at some cycle between raising ``cfg_req`` and seeing ``cfg_ack``.
+
+A clear is one register access and follows every rule above. A clear that
+arrives during a core reset, or is pending when it starts, is performed once
+after the core reset ends, on statistics that the core reset has already
+set to zero. No digest can be taken before the host writes CONTROL, so the
+statistic still reads zero. A clear cut by a configuration reset may or may
+not have been performed. If it was, it acted in one core cycle as above, and
+the statistic holds the events counted from that cycle on. If it was not, the
+statistic is unchanged. A statistic is never partly cleared. The host
+repeats the clear after the reset.
 
 Latency
 -------
@@ -359,6 +414,9 @@ Register read during traffic                           statistics as at the cycl
 Register request during a core reset                   performed once after the reset ends
 Register request cut by a configuration reset          may or may not be performed; host repeats it
 Epoch end while an export is in progress               overrun: not exported, counted, same half reused
+Clear of a statistic and its event in one cycle        (1.0.1) the event is kept and starts the new count
+Clear of a statistic during a core reset               (1.0.1) performed once after the reset; reads zero
+Clear of a statistic cut by a configuration reset      (1.0.1) either cleared in one cycle or unchanged
 =====================================================  ==================================================
 
 Scan

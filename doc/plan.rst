@@ -1287,6 +1287,134 @@ denser, which gave 1.49% on VDD and 1.44% on VSS (run R6). M7 over the macros
 carried little signal before, so the straps there cost no routing. Power and
 drop rest on typical-only macro views and are estimates.
 
+Release 1.0.1: statistics clear
+-------------------------------
+
+Release 1.0.1 lets the telemetry CPU clear a statistic without a core reset:
+a write to any of the seven statistic addresses (0x080 to 0x086) clears that
+statistic (interface specification, Clearing a statistic). Release 1.0 is
+frozen, so the change reaches it as an ECO. The RTL, the model and the
+testbench change only as patches in ``eco/eco1``, which make applies to a copy
+in ``build/eco1/src``. The ECO stage (``flow/eco1.tcl``) then edits release
+1.0's routed database, which make rebuilds from the released sources.
+
+The RTL change
+~~~~~~~~~~~~~~
+
+In ``hhd_regs`` each statistic gets a clear term, ``write`` and the address of
+the statistic. The clear replaces the counter's old value by zero in front of
+the adder, so the event registered for that cycle still counts:
+
+.. code-block:: systemverilog
+
+   digests <= (clear_digests ? '0 : digests) + 32'(digest_event);
+
+MAX_LATENCY compares the new sample with zero instead of its old value. No
+register is added, and the export header's counts, which come from the input
+stage, are untouched.
+
+Registers and nets of the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis kept every register's RTL name with a suffix for its kind
+(``u_regs.digests[5]$_SDFF_PP0_``), so the ECO finds all it needs by name.
+Every flop of the routed block is a scan flop with a QN output only, so each
+register gives the complement of its value.
+
+=====================================  =====  ==========================================
+Registers                              Bits   Use in the ECO
+=====================================  =====  ==========================================
+``u_regs.digests`` to ``key_writes_lost``  6 x 32 D net cut and gated
+``u_regs.max_latency``                 5      D net cut and gated
+``u_regs.digest_event`` and the
+other event registers                  15     QN kept in the clear's cycle
+``u_regs.u_request_sync.sync_out``,
+``acknowledge``, ``u_reset_sync.reset``,
+``u_cfg_port.write_enable``            4      QN into the write decode
+``u_regs.u_cfg_port.address``          10     QN into the address decode
+=====================================  =====  ==========================================
+
+The 15 event bits are one each for DIGESTS, EPOCHS, EXPORTS and OVERRUNS, the
+three low bits of each key-write count and the five bits of the latency
+sample. Bit 3 of the key-write counts is tied low at six levels (no digest
+inserts at more than six levels), and the script finds this from the tie cell
+on its D net, so those bits are gated like the upper bits.
+
+Cells and nets
+~~~~~~~~~~~~~~
+
+The decode is shared. ``statistic_write`` is high when the request is
+synchronized and not yet acknowledged, the core is out of reset, the access
+is a write and the address bits 9 to 3 are 0010000. It takes three inverters
+for address bits 2 to 0, a NOR3, two AND4 and an AND3. Each statistic then has
+an AND4 on the low address bits, whose output is the clear, and an INVx3 that
+drives ``keep`` (low in the clear's cycle) to the statistic's 5 or 32 bits.
+
+Each statistic bit gets one new gate between its old next-state net and the
+flop's D pin. A bit above the event's width takes ``next & keep`` (AND2). A
+bit within it takes ``(next & keep) | (event & ~keep)``, an AO21 fed by a NOR2
+of the event register's QN and ``keep`` (a NOR3 with the latency valid bit for
+MAX_LATENCY).
+
+======================================  =============================  =======
+Part                                    Cells                          Count
+======================================  =============================  =======
+Write decode                            3 INV, NOR3, 2 AND4, AND3      7
+Clear and keep, seven statistics        AND4 and INVx3 each            14
+Bits above the event width              AND2                           182
+Event bits                              NOR2 or NOR3, and AO21         30
+All                                                                    233
+======================================  =============================  =======
+
+The nets whose pins change are the 233 new output nets, the 197 old
+next-state nets, which now end on the new gate, and 30 release nets that gain
+a load: the 14 decode inputs, the 15 event registers and the latency valid
+bit. That is 460 nets to route.
+
+Placement and layers
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 has no spare cells, so this is not a metal-only ECO. The new
+cells need sites, and every layer from the cells up to M7 changes around
+them. The script removes the fill, starts each new cell on its flop (the
+decode on the acknowledge flop), locks every release cell, and lets the
+legalizer move the new cells into the nearest free sites of the register
+unit. At 68% utilization there is room beside almost every statistic flop:
+in the layout of run E1 the largest move was 8.5 um, and twelve cells moved
+more than one row. Only the 460 nets lose their wires and are routed again;
+the rest of the routing, the clock tree, the power grid and the pins stay.
+Fill is laid again at the end.
+
+Timing
+~~~~~~
+
+The new gate sits at the end of each counter's increment path, which had the
+most slack of the block's core paths. At SS it adds the AND2's delay from its
+next-state input, about 25 ps with a sharp input and up to 60 ps where
+``keep``'s slow edge sets the output slew. The clear path runs from the
+address and handshake registers through four gates and the ``keep`` net
+of 32 loads. From the address registers it is a crossing, bounded at 735 ps
+(integration notes, Constraints), and from the core registers a core cycle.
+Both leave hundreds of picoseconds. At FF every new path starts at a register
+and passes two to five gates, so hold has tens of picoseconds without
+buffers, and no hold repair is expected.
+
+====================================  ==================  ==================
+Path, on the router's extraction      Release 1.0         Release 1.0.1 (E1)
+====================================  ==================  ==================
+Worst setup, core clock, SS           +73.3 ps            +22.5 ps
+Worst counter path (key_writes[31])   more than +73 ps    +22.5 ps
+Clear path from the address, SS       none                +294.4 ps
+Worst hold, FF                        +5.1 ps             +5.1 ps
+Worst hold on a new path, FF          none                +26.4 ps
+====================================  ==================  ==================
+
+The ECO's own goals follow from these counts, each with a small allowance:
+at most 240 cells added (233 and a few repair buffers), none removed, resized
+or moved, and at most 470 nets rerouted (460 and up to ten neighbours that
+the router may move). The frozen check holds ports, pins, pin order, outline,
+clock tree and placement against release 1.0's routed layout.
+
 Verification
 ------------
 
