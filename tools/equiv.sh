@@ -7,14 +7,18 @@
 # The environment gives TOP, RTL_DEFINES, RTL_FILES, PLATFORM_DIR, SDC_FUNC,
 # FLOW_THREADS and NETLIST (the flow's synthesized netlist). --scan marks a
 # candidate with stitched chains. Against a netlist, scan_out is left out of
-# both and registers are paired by name. Only a proof passes.
+# both and registers are paired by name. Only a proof passes. With --differs
+# the check passes only when eqcheck finds a difference; a proof of equality
+# or no answer fails.
 set -euo pipefail
 
 scan=0
+differs=0
 golden=""
 while [[ ${1:-} == --* ]]; do
     case $1 in
         --scan) scan=1; shift ;;
+        --differs) differs=1; shift ;;
         --golden) golden=$2; shift 2 ;;
         *) echo "unknown option $1"; exit 2 ;;
     esac
@@ -129,6 +133,13 @@ status=0
 timeout $((budget + 300)) eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$?
 verdict=$(grep -o 'Verdict: .*' eqcheck.log | tail -1 | cut -c1-240)
 echo "eqcheck exit $status after $((SECONDS - start)) s: ${verdict:-no verdict}"
+if ((differs)); then
+    case $status in
+        1) echo "PASS  $candidate differs from ${golden:-the RTL}"; exit 0 ;;
+        0) fail "proved equal, where a difference was expected" ;;
+        *) fail "no answer (exit $status), where a difference was expected, see $work/eqcheck.log" ;;
+    esac
+fi
 if ((status != 0)); then
     fail "not proved (exit $status), see $work/eqcheck.log"
 fi
