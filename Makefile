@@ -45,11 +45,24 @@ SYNTH_DIR := $(BUILD_DIR)/synth
 PNR_DIR := $(BUILD_DIR)/pnr
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_CORNERS := slow typical fast
+SPEF_CORNERS := slow typical fast
 
 # Sources
-RTL := rtl/hhd_pkg.sv $(filter-out rtl/hhd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# An ECO configuration builds from a patched copy of the RTL, the model and
+# the testbench in its build folder. rtl/ itself stays as released.
+RELEASE_RTL := rtl/hhd_pkg.sv $(filter-out rtl/hhd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MODELS := $(sort $(wildcard tb/cells/*.sv tb/macros/*.sv))
-BENCH_FILES = $(RTL) model/hhd_model_pkg.sv $(MODELS) tb/lucuma_hhd_tb.sv
+ifdef ECO
+ECO_SOURCES := $(BUILD_DIR)/src
+RTL := $(RELEASE_RTL:%=$(ECO_SOURCES)/%)
+MODEL := $(ECO_SOURCES)/model/hhd_model_pkg.sv
+BENCH := $(ECO_SOURCES)/tb/lucuma_hhd_tb.sv
+else
+RTL := $(RELEASE_RTL)
+MODEL := model/hhd_model_pkg.sv
+BENCH := tb/lucuma_hhd_tb.sv
+endif
+BENCH_FILES = $(RTL) $(MODEL) $(MODELS) $(BENCH)
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/common.sdc /opt/signoff/sdc.tcl
@@ -90,10 +103,30 @@ $(KIT_READY): $(STAMPS)/kit.sum
 	scripts/kit_setup.sh $(KIT_SOURCE) $(PLATFORM_DIR)
 	touch $@
 
+# Patched sources of an ECO
+ifdef ECO
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+
+$(STAMPS)/sources.sum: FORCE | $(STAMPS)
+	@scripts/stamp.sh $@ $(ECO_PATCHES) $(RELEASE_RTL) model/hhd_model_pkg.sv tb/lucuma_hhd_tb.sv
+
+$(RTL) $(MODEL) $(BENCH) &: $(STAMPS)/sources.sum
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)/tb
+	cp -r rtl model $(ECO_SOURCES)/
+	cp tb/lucuma_hhd_tb.sv $(ECO_SOURCES)/tb/
+	for patch in $(ECO_PATCHES); do \
+	    patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch; \
+	done
+endif
+
+.PHONY: sources
+sources: $(RTL) $(MODEL) $(BENCH)
+
 # Synthesis
 SYNTH_INPUTS = $(STAMPS)/kit.sum tools/synth.tcl $(RTL) $(SDC_FUNC) constraints/common.sdc /opt/signoff/sdc.tcl
 
-$(STAMPS)/synth.sum: FORCE $(KIT_READY) | $(STAMPS)
+$(STAMPS)/synth.sum: FORCE $(KIT_READY) $(RTL) | $(STAMPS)
 	@scripts/stamp.sh $@ --text "$(SYNTH) $(RTL_DEFINES) $(FLOW_THREADS)" $(SYNTH_INPUTS)
 
 $(NETLIST) $(SYNTH_DIR)/report.txt &: $(STAMPS)/synth.sum | $(SYNTH_DIR) $(LOGS)
@@ -103,7 +136,7 @@ $(NETLIST) $(SYNTH_DIR)/report.txt &: $(STAMPS)/synth.sum | $(SYNTH_DIR) $(LOGS)
 # Layout
 # Every stage also depends on the shared flow scripts, such as settings.tcl,
 # and on the router's hooks.
-FLOW_STAGES := floorplan scan_swap pdn place cts route finish eco
+FLOW_STAGES := floorplan scan_swap pdn place cts route finish eco eco1
 FLOW_SHARED = $(filter-out $(FLOW_STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl)) $(wildcard $(PNR_HOOKS)/*.tcl) \
 	$(FLOW_VARIANT)
 
@@ -117,6 +150,7 @@ $(4) &: $(STAMPS)/$(1).sum | $(PNR_DIR) $(LOGS)
 	$$(PNR) flow/$(2).tcl 2>&1 | tee $(LOGS)/$(1).log
 endef
 
+ifndef ECO
 $(eval $(call layout_stage,floorplan,floorplan,$(NETLIST),$(PNR_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,scan,scan_swap,$(PNR_DIR)/1_floorplan.odb,$(PNR_DIR)/2_scan.odb))
 $(eval $(call layout_stage,pdn,pdn,$(PNR_DIR)/2_scan.odb,$(PNR_DIR)/3_pdn.odb))
@@ -129,6 +163,24 @@ $(eval $(call layout_stage,finish,finish,$(PNR_DIR)/6_route.odb,$(PNR_DIR)/6_fin
 # database. Neither sign-off nor the hand-off reads its output, and make
 # signoff does not build it.
 $(eval $(call layout_stage,eco,eco,$(PNR_DIR)/6_final.odb,$(PNR_DIR)/7_eco.odb $(PNR_DIR)/7_eco.def))
+else
+# A functional ECO starts from the released routed database, which the
+# release's own build makes or finds up to date. Its stage writes the same
+# final files as the flow, so the GDS, views, hand-off and checks follow.
+BASE_PNR_DIR := $(ECO_BASE_DIR)/pnr
+
+.PHONY: eco-base
+eco-base:
+	$(MAKE) --no-print-directory CONFIG=$(ECO_BASE_CONFIG) finish
+
+$(BASE_PNR_DIR)/6_final.odb $(BASE_PNR_DIR)/6_final.def $(BASE_PNR_DIR)/6_final.v: eco-base
+	@:
+
+$(STAMPS)/$(ECO).sum: $(KIT_READY)
+
+$(eval $(call layout_stage,$(ECO),$(ECO),$(BASE_PNR_DIR)/6_final.odb,$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def \
+	$(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.sdc $(SPEF_CORNERS:%=$(PNR_DIR)/6_final_%.spef)))
+endif
 
 # GDS
 # The cells stay instances of the kit's layouts, and the macros, which have no
@@ -148,7 +200,6 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEW_INPUTS) | $(VIEWS_DIR) $(LOGS)
 
 # Hand-off set for chip integration
 HANDOFF_DIR := $(BUILD_DIR)/handoff
-SPEF_CORNERS := slow typical fast
 
 # Scan chain order of the routed layout, for pattern generation
 SCAN_ORDER := $(VIEWS_DIR)/$(TOP)_scan_chains.txt
@@ -195,7 +246,7 @@ bench: | $(LOGS)
 	exit $$status
 
 clean:
-	rm -rf $(STAMPS) $(LOGS) $(SYNTH_DIR) $(PNR_DIR) $(VIEWS_DIR) $(BUILD_DIR)/kit
+	rm -rf $(STAMPS) $(LOGS) $(SYNTH_DIR) $(PNR_DIR) $(VIEWS_DIR) $(BUILD_DIR)/kit $(ECO_SOURCES)
 
 include ci.mk
 include checks.mk

@@ -32,7 +32,8 @@ NETLIST_MODELS = $(CELL_MODELS) $(CLOCK_GATE_MODELS) $(sort $(wildcard tb/macros
 	check-reset-fails check-targets check-targets-fails equiv-synth equiv-layout equiv-layout-pair check-levels-fails
 
 checks: check-scan check-scan-fails check-scan-order-fails check-reset check-reset-fails \
-	check-targets check-targets-fails check-views check-views-fails equiv-synth equiv-layout check-levels-fails
+	check-targets check-targets-fails check-views check-views-fails equiv-synth equiv-layout check-levels-fails \
+	$(if $(ECO),equiv-release-differs)
 
 # Netlist of the layout
 $(LAYOUT_NETLIST): $(LAYOUT_DEF) scripts/write_netlist.tcl
@@ -90,16 +91,16 @@ reset_x = mkdir -p $(2); \
 
 check-reset: check-reset-rtl check-reset-netlist
 
-check-reset-rtl:
+check-reset-rtl: $(RTL)
 	$(call reset_x,$(RTL) $(MODELS),$(CHECKS_DIR)/reset/rtl)
 
 check-reset-netlist: $(NETLIST) $(CELL_MODELS) $(CLOCK_GATE_MODELS)
 	$(call reset_x,$(NETLIST_MODELS) $(NETLIST),$(CHECKS_DIR)/reset/netlist,$(NETLIST_SIM_OPTIONS))
 
 # export_valid loses its reset in a copy of the export unit.
-check-reset-fails:
-	tclsh tests/cases/drop_export_valid_reset.tcl rtl/hhd_export.sv $(CHECKS_DIR)/reset_bad/hhd_export.sv
-	if ( $(call reset_x,$(filter-out rtl/hhd_export.sv,$(RTL)) $(CHECKS_DIR)/reset_bad/hhd_export.sv \
+check-reset-fails: $(RTL)
+	tclsh tests/cases/drop_export_valid_reset.tcl $(filter %/hhd_export.sv,$(RTL)) $(CHECKS_DIR)/reset_bad/hhd_export.sv
+	if ( $(call reset_x,$(filter-out %/hhd_export.sv,$(RTL)) $(CHECKS_DIR)/reset_bad/hhd_export.sv \
 	        $(MODELS),$(CHECKS_DIR)/reset_bad) ); then \
 	    echo "reset check passed an export_valid without reset"; exit 1; \
 	fi
@@ -181,12 +182,28 @@ check-views-fails: check-views
 CONFIG_LEVELS := $(patsubst HHD_LEVELS=%,%,$(filter HHD_LEVELS=%,$(RTL_DEFINES)))
 WRONG_LEVELS := $(if $(filter-out 6,$(CONFIG_LEVELS)),6,8)
 
-check-levels-fails:
-	tclsh tests/cases/fix_top_levels.tcl rtl/lucuma_hhd.sv $(CHECKS_DIR)/levels_bad/lucuma_hhd.sv $(WRONG_LEVELS)
-	if timeout 300 $(SIM) $(filter-out rtl/lucuma_hhd.sv,$(BENCH_FILES)) $(CHECKS_DIR)/levels_bad/lucuma_hhd.sv \
+check-levels-fails: $(BENCH_FILES)
+	tclsh tests/cases/fix_top_levels.tcl $(filter %/lucuma_hhd.sv,$(RTL)) $(CHECKS_DIR)/levels_bad/lucuma_hhd.sv $(WRONG_LEVELS)
+	if timeout 300 $(SIM) $(filter-out %/lucuma_hhd.sv,$(BENCH_FILES)) $(CHECKS_DIR)/levels_bad/lucuma_hhd.sv \
 	        +test=workload > $(CHECKS_DIR)/levels_bad/bench.log 2>&1; then \
 	    echo "testbench passed a top fixed at $(WRONG_LEVELS) levels"; exit 1; \
 	fi
 	grep -E '^MISMATCH .*level count: PARAMS gives $(WRONG_LEVELS) levels, the model has [0-9]+$$' $(CHECKS_DIR)/levels_bad/bench.log
 	grep -E '^BENCH FAIL' $(CHECKS_DIR)/levels_bad/bench.log
 	echo "testbench failed on a top fixed at $(WRONG_LEVELS) levels, as it must"
+
+# The released layout against the patched RTL
+# An ECO's proof means something only if the release it starts from is not
+# already equal to the patched RTL. The proof must fail with a counterexample:
+# a crash, a time-out or an undecided point fails this check too.
+ifdef ECO
+RELEASE_NETLIST := $(CHECKS_DIR)/release/$(TOP).v
+
+$(RELEASE_NETLIST): $(BASE_PNR_DIR)/6_final.def scripts/write_netlist.tcl
+	mkdir -p $(@D)
+	DEF=$< NETLIST_OUT=$@ $(PNR) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
+
+.PHONY: equiv-release-differs
+equiv-release-differs: $(RELEASE_NETLIST) $(NETLIST)
+	$(equiv_environment) $(EQUIV_CHECK) --scan --differs $(CHECKS_DIR)/equiv/release $(RELEASE_NETLIST)
+endif

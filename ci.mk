@@ -9,10 +9,16 @@ LAYOUT_CHECKS ?= constrained,exceptions,sdc,macros,grid,routing,slack
 
 # Testbench, coverage, mutants, lock and design description, judged by the
 # sign-off command
-function: | $(LOGS)
+function: sources | $(LOGS)
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function -j $(THREADS)
 
 # Floorplan and scan targets on the placed design
+# An ECO keeps its release's floorplan, which the frozen check holds, so its
+# floorplan checks are the release's own.
+ifdef ECO
+check-floorplan check-floorplan-fails:
+	$(MAKE) --no-print-directory CONFIG=$(ECO_BASE_CONFIG) $@
+else
 check-floorplan: $(PNR_DIR)/4_place.def
 	openroad -exit -no_splash scripts/check_floorplan.tcl
 
@@ -27,6 +33,7 @@ check-floorplan-fails: $(PNR_DIR)/4_place.def
 	if CHECK_DEF=$(PNR_DIR)/bad_die.def openroad -exit -no_splash scripts/check_floorplan.tcl; then \
 	    echo "check_floorplan passed a DEF with a wider die"; exit 1; \
 	fi
+endif
 
 # Constraints and taps before routing
 early: $(PNR_DIR)/4_place.def
@@ -55,6 +62,16 @@ CI_LAYOUT_STEPS := finish gds check-floorplan check-floorplan-fails early layout
 CI_LAYOUT_CHECKS_lucuma_hhd := $(LAYOUT_CHECKS)
 CI_LAYOUT_CHECKS_lucuma_hhd_levels8 := macros,grid,routing,slack
 CI_FUNCTION_STEPS := function check-reset-rtl check-reset-fails check-levels-fails
+
+# The ECO of release 1.0.1 follows release 1.0 in its lane, on the routed
+# database that the lane has just built: the ECO stage, which stops on any
+# router marker, the routing and slack checks of its layout, and the proof of
+# its netlist against the patched RTL. Its function checks are lock, design
+# and bench.
+CI_ECO_CONFIG := lucuma_hhd_eco1
+CI_ECO_STEPS := finish gds layout-checks equiv-layout
+CI_LAYOUT_CHECKS_lucuma_hhd_eco1 := routing,slack
+CI_FUNCTION_CHECKS_lucuma_hhd_eco1 := lock,design,bench
 CI_DIR := build/ci
 CI_LOG := $(CI_DIR)/summary.txt
 CI_THREADS ?= 4
@@ -75,11 +92,16 @@ ci_lane = for config in $(1); do \
 	done
 
 .PHONY: ci-function-lane $(CI_CONFIGS:%=ci-layout-lane-%)
-$(CI_CONFIGS:%=ci-layout-lane-%): ci-layout-lane-%:
-	$(call ci_lane,$*,$(CI_LAYOUT_STEPS),LAYOUT_CHECKS=$(CI_LAYOUT_CHECKS_$*))
+ci-layout-lane-lucuma_hhd:
+	$(call ci_lane,lucuma_hhd,$(CI_LAYOUT_STEPS),LAYOUT_CHECKS=$(CI_LAYOUT_CHECKS_lucuma_hhd))
+	$(call ci_lane,$(CI_ECO_CONFIG),$(CI_ECO_STEPS),LAYOUT_CHECKS=$(CI_LAYOUT_CHECKS_$(CI_ECO_CONFIG)))
+
+ci-layout-lane-lucuma_hhd_levels8:
+	$(call ci_lane,lucuma_hhd_levels8,$(CI_LAYOUT_STEPS),LAYOUT_CHECKS=$(CI_LAYOUT_CHECKS_lucuma_hhd_levels8))
 
 ci-function-lane:
 	$(call ci_lane,$(CI_CONFIGS),$(CI_FUNCTION_STEPS))
+	$(call ci_lane,$(CI_ECO_CONFIG),function,FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS_$(CI_ECO_CONFIG)))
 
 ci:
 	mkdir -p "$$(readlink -m build)" $(CI_DIR)
