@@ -31,8 +31,15 @@ NETLIST_MODELS = $(CELL_MODELS) $(CLOCK_GATE_MODELS) $(sort $(wildcard tb/macros
 .PHONY: checks check-scan check-scan-fails check-scan-order-fails check-views check-views-fails check-reset check-reset-rtl check-reset-netlist \
 	check-reset-fails check-targets check-targets-fails equiv-synth equiv-layout equiv-layout-pair check-levels-fails
 
+# An ECO's layout is proved against its resynthesized netlist, which
+# equiv-synth proves against the patched RTL. The direct proof needs the
+# synthesis stages as hints, and those of the resynthesis name nets that
+# release 1.0's netlist also has but with other logic, so it finds no
+# relation between the registers (run record r16).
+EQUIV_LAYOUT := $(if $(ECO),equiv-layout-pair,equiv-layout)
+
 checks: check-scan check-scan-fails check-scan-order-fails check-reset check-reset-fails \
-	check-targets check-targets-fails check-views check-views-fails equiv-synth equiv-layout check-levels-fails \
+	check-targets check-targets-fails check-views check-views-fails equiv-synth $(EQUIV_LAYOUT) check-levels-fails \
 	$(if $(ECO),equiv-release-differs)
 
 # Netlist of the layout
@@ -194,8 +201,11 @@ check-levels-fails: $(BENCH_FILES)
 
 # The released layout against the patched RTL
 # An ECO's proof means something only if the release it starts from is not
-# already equal to the patched RTL. The proof must fail with a counterexample:
-# a crash, a time-out or an undecided point fails this check too.
+# already equal to the patched RTL. The released layout is compared with the
+# ECO's layout, which the proofs above tie to the patched RTL. Both have
+# release 1.0's register names, so every register pairs, and the comparison
+# must end in a counterexample: a crash, a time-out or an undecided point
+# fails this check too.
 ifdef ECO
 RELEASE_NETLIST := $(CHECKS_DIR)/release/$(TOP).v
 
@@ -204,6 +214,6 @@ $(RELEASE_NETLIST): $(BASE_PNR_DIR)/6_final.def scripts/write_netlist.tcl
 	DEF=$< NETLIST_OUT=$@ $(PNR) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
 
 .PHONY: equiv-release-differs
-equiv-release-differs: $(RELEASE_NETLIST) $(NETLIST)
-	$(equiv_environment) $(EQUIV_CHECK) --scan --differs $(CHECKS_DIR)/equiv/release $(RELEASE_NETLIST)
+equiv-release-differs: $(RELEASE_NETLIST) $(LAYOUT_NETLIST)
+	$(equiv_environment) $(EQUIV_CHECK) --differs --golden $(LAYOUT_NETLIST) $(CHECKS_DIR)/equiv/release $(RELEASE_NETLIST)
 endif

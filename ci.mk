@@ -65,11 +65,11 @@ CI_FUNCTION_STEPS := function check-reset-rtl check-reset-fails check-levels-fai
 
 # The ECO of release 1.0.1 follows release 1.0 in its lane, on the routed
 # database that the lane has just built: the ECO stage, which stops on any
-# router marker, the routing and slack checks of its layout, and the proof of
-# its netlist against the patched RTL. Its function checks are lock, design
-# and bench.
+# router marker, the routing and slack checks of its layout, the proofs of its
+# netlist against the patched RTL, and the proof that release 1.0's netlist
+# differs from it. Its function checks are lock, design and bench.
 CI_ECO_CONFIG := lucuma_hhd_eco1
-CI_ECO_STEPS := finish gds layout-checks equiv-layout
+CI_ECO_STEPS := finish gds layout-checks equiv-layout-pair equiv-release-differs
 CI_LAYOUT_CHECKS_lucuma_hhd_eco1 := routing,slack
 CI_FUNCTION_CHECKS_lucuma_hhd_eco1 := lock,design,bench
 CI_DIR := build/ci

@@ -1327,18 +1327,20 @@ Registers                              Bits   Use in the ECO
 ``u_regs.digests`` to ``key_writes_lost``  6 x 32 D net cut and gated
 ``u_regs.max_latency``                 5      D net cut and gated
 ``u_regs.digest_event`` and the
-other event registers                  15     QN kept in the clear's cycle
+other event registers                  17     QN kept in the clear's cycle
 ``u_regs.u_request_sync.sync_out``,
 ``acknowledge``, ``u_reset_sync.reset``,
 ``u_cfg_port.write_enable``            4      QN into the write decode
 ``u_regs.u_cfg_port.address``          10     QN into the address decode
 =====================================  =====  ==========================================
 
-The 15 event bits are one each for DIGESTS, EPOCHS, EXPORTS and OVERRUNS, the
-three low bits of each key-write count and the five bits of the latency
-sample. Bit 3 of the key-write counts is tied low at six levels (no digest
-inserts at more than six levels), and the script finds this from the tie cell
-on its D net, so those bits are gated like the upper bits.
+The 17 event bits are one each for DIGESTS, EPOCHS, EXPORTS and OVERRUNS, the
+four bits of each key-write count and the five bits of the latency sample.
+Bit 3 of the key-write counts has its D tied low at six levels, because no
+digest inserts at more than six levels, but its flop can still power up at 1
+and is kept in the clear like the other bits. Gating that bit as an upper bit
+would differ from the RTL in the first cycle after power-up, which the
+equivalence proof rightly refuses.
 
 Cells and nets
 ~~~~~~~~~~~~~~
@@ -1361,15 +1363,15 @@ Part                                    Cells                          Count
 ======================================  =============================  =======
 Write decode                            3 INV, NOR3, 2 AND4, AND3      7
 Clear and keep, seven statistics        AND4 and INVx3 each            14
-Bits above the event width              AND2                           182
-Event bits                              NOR2 or NOR3, and AO21         30
-All                                                                    233
+Bits above the event width              AND2                           180
+Event bits                              NOR2 or NOR3, and AO21         34
+All                                                                    235
 ======================================  =============================  =======
 
-The nets whose pins change are the 233 new output nets, the 197 old
-next-state nets, which now end on the new gate, and 30 release nets that gain
-a load: the 14 decode inputs, the 15 event registers and the latency valid
-bit. That is 460 nets to route.
+The nets whose pins change are the 235 new output nets, the 197 old
+next-state nets, which now end on the new gate, and 32 release nets that gain
+a load: the 14 decode inputs, the 17 event registers and the latency valid
+bit. That is 464 nets to route.
 
 Placement and layers
 ~~~~~~~~~~~~~~~~~~~~
@@ -1381,8 +1383,8 @@ decode on the acknowledge flop), locks every release cell, and lets the
 legalizer move the new cells into the nearest free sites of the register
 unit. At 68% utilization there is room beside almost every statistic flop:
 in the layout of run E1 the largest move was 8.5 um, and twelve cells moved
-more than one row. Only the 460 nets lose their wires and are routed again;
-the rest of the routing, the clock tree, the power grid and the pins stay.
+more than one row. Only the 464 nets lose their wires and are routed again.
+The rest of the routing, the clock tree, the power grid and the pins stay.
 Fill is laid again at the end.
 
 Timing
@@ -1410,8 +1412,8 @@ Worst hold on a new path, FF          none                +26.4 ps
 ====================================  ==================  ==================
 
 The ECO's own goals follow from these counts, each with a small allowance:
-at most 240 cells added (233 and a few repair buffers), none removed, resized
-or moved, and at most 470 nets rerouted (460 and up to ten neighbours that
+at most 240 cells added (235 and a few repair buffers), none removed, resized
+or moved, and at most 475 nets rerouted (464 and up to ten neighbours that
 the router may move). The frozen check holds ports, pins, pin order, outline,
 clock tree and placement against release 1.0's routed layout.
 

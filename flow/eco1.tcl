@@ -63,18 +63,6 @@ proc complement_net {name} {
 # A new cell starts on its load, and the legalizer moves it to the nearest
 # free sites. Every cell of the release stays where it is.
 set added {}
-# An event register whose D is tied low never counts, as the top bit of
-# the key-write counts at six levels.
-proc tied_low {name} {
-  set net [[[register $name] findITerm D] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc add_cell {master_name name x y} {
   set master [$::db findMaster $master_name]
   set inst [odb::dbInst_create $::block $master $name]
@@ -210,7 +198,7 @@ foreach {name offset width events} $statistics {
     $d_pin disconnect
     set gated [add_net ${prefix}_${name}_d_$bit]
 
-    if {$bit < [llength $events] && ![tied_low [lindex $events $bit]]} {
+    if {$bit < [llength $events]} {
       set not_event [complement_net [lindex $events $bit]]
       touch $not_event
       set kept [add_net ${prefix}_${name}_kept_$bit]

@@ -124,4 +124,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 470
+max = 475
