@@ -285,9 +285,9 @@ Address   Name             Acc   Contents
 0x086     MAX_LATENCY      RC    largest digest-to-tracker latency seen, in cycles
 ========  ===============  ====  ==================================================
 
-RC marks a statistic. It is read-only in releases 1.0 and 1.1, where a write
-to it is ignored. From release 1.0.1 on, a write to it clears it (see
-Clearing a statistic).
+RC marks a statistic. In release 1.0.1 a write to it clears it (see Clearing
+a statistic). Releases 1.0 and 1.1 ignore a write to it, so there it is
+read-only and wraps.
 
 Seed bits above ``102 + w`` and offset bits above ``w - 1`` read as zero. The
 epoch length is held between a floor of ``4 * (1 + 32 * LEVELS)`` cycles, four
@@ -317,19 +317,23 @@ cycle is before ``w``:
 ===================  =================================================  ===========
 Statistic            Event                                              Count cycle
 ===================  =================================================  ===========
-DIGESTS              a digest taken at the pins in cycle ``t``          ``t + 3``
-EPOCHS, OVERRUNS     an epoch end, with ``b`` the new epoch's first     ``b + 3``
+DIGESTS              a digest taken at the pins in cycle ``t``          ``t + 2``
+EPOCHS, OVERRUNS     an epoch end, with ``b`` the new epoch's first     ``b + 2``
                      pin cycle
-EXPORTS              the last beat of an export taken in cycle ``x``    ``x + 3``
-KEY_WRITES,          a key write of the digest at the pins in cycle     ``t + 15``
+EXPORTS              the last beat of an export taken in cycle ``x``    ``x + 1``
+KEY_WRITES,          a key write of the digest at the pins in cycle     ``t + 14``
 KEY_WRITES_LOST      ``t``, offered at the end of cycle ``t + 13``
-MAX_LATENCY          the digest at the pins in cycle ``t``              ``t + 15``
+MAX_LATENCY          the digest at the pins in cycle ``t``              ``t + 14``
 ===================  =================================================  ===========
+
+For example, a digest at the pins in cycle 100 is counted in cycle 102. A
+read performed in cycle 103 or later shows it, and a read in cycle 102 does
+not.
 
 Clearing a statistic
 ~~~~~~~~~~~~~~~~~~~~
 
-From release 1.0.1 on, a write to the address of a statistic clears that
+In release 1.0.1 a write to the address of a statistic clears that
 statistic, whatever the write data. Only the addressed statistic changes.
 The other statistics, the epoch number and digest count in the export header,
 and every other register keep their values and behaviour, so a clear of
@@ -340,8 +344,15 @@ in cycle ``w`` would return. The events whose count cycle is ``w`` are not part
 of that value, so they are kept and start the new count. From cycle ``w + 1``
 on, a counter therefore reads the number of its events whose count cycle is
 ``w`` or later, and MAX_LATENCY reads the largest latency among those
-digests, or zero if there are none. No event is ever lost or counted twice by
-a clear.
+digests, or zero if there are none. For example, a clear of DIGESTS in cycle
+102 keeps the digest at the pins in cycle 100, and a clear in cycle 103 takes
+it away. No event is lost or counted twice by the clear itself.
+
+A read and a clear are two accesses, and the events counted between them
+(about 50 core cycles at the shortest) are in neither. A host that needs
+every event should keep the counters running and take the difference of
+successive reads, which wrap at 32 bits, and use a clear only to start a new
+count, for example after a reconfiguration.
 
 The register port's timing decides the cycle ``w``. In simulation, where the
 synchronizers take no extra cycle, the core performs an access in the core
