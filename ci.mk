@@ -45,8 +45,8 @@ early: $(PNR_DIR)/4_place.def
 layout-checks: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/layout -j $(THREADS)
 
-# Landing checks of both configurations in three lanes side by side: a layout
-# lane for each configuration and a function lane. A layout lane runs the
+# Landing checks of every configuration in four lanes side by side: a layout
+# lane for each release, an ECO lane and a function lane. A layout lane runs the
 # flow, which is pinned at eight threads, and the checks of the routed layout.
 # The function lane runs the sign-off command's function checks and the
 # simulations of the RTL, and needs nothing that the layout lanes build. Every
@@ -63,12 +63,14 @@ CI_LAYOUT_CHECKS_lucuma_hhd := $(LAYOUT_CHECKS)
 CI_LAYOUT_CHECKS_lucuma_hhd_levels8 := macros,grid,routing,slack
 CI_FUNCTION_STEPS := function check-reset-rtl check-reset-fails check-levels-fails
 
-# The ECO of release 1.0.1 follows release 1.0 in its lane, on the routed
-# database that the lane has just built: the ECO stage, which stops on any
-# router marker, the routing and slack checks of its layout, the proofs of its
-# netlist against the patched RTL, and the proof that release 1.0's netlist
-# differs from it. Its function checks are lock, design and bench.
+# The ECO of release 1.0.1 runs in a lane of its own once release 1.0's lane
+# has routed its database: the ECO stage, which stops on any router marker,
+# the routing and slack checks of its layout, the proofs of its netlist
+# against the patched RTL, and the proof that release 1.0's netlist differs
+# from it. Its function checks are lock, design and bench, in the function
+# lane.
 CI_ECO_CONFIG := lucuma_hhd_eco1
+CI_ROUTE_STEPS := finish gds
 CI_ECO_STEPS := finish gds layout-checks equiv-layout-pair equiv-release-differs
 CI_LAYOUT_CHECKS_lucuma_hhd_eco1 := routing,slack
 CI_FUNCTION_CHECKS_lucuma_hhd_eco1 := lock,design,bench
@@ -91,9 +93,14 @@ ci_lane = for config in $(1); do \
 	    done; \
 	done
 
-.PHONY: ci-function-lane $(CI_CONFIGS:%=ci-layout-lane-%)
-ci-layout-lane-lucuma_hhd:
-	$(call ci_lane,lucuma_hhd,$(CI_LAYOUT_STEPS),LAYOUT_CHECKS=$(CI_LAYOUT_CHECKS_lucuma_hhd))
+.PHONY: ci-function-lane ci-route-lucuma_hhd ci-eco-lane $(CI_CONFIGS:%=ci-layout-lane-%)
+ci-route-lucuma_hhd:
+	$(call ci_lane,lucuma_hhd,$(CI_ROUTE_STEPS))
+
+ci-layout-lane-lucuma_hhd: ci-route-lucuma_hhd
+	$(call ci_lane,lucuma_hhd,$(filter-out $(CI_ROUTE_STEPS),$(CI_LAYOUT_STEPS)),LAYOUT_CHECKS=$(CI_LAYOUT_CHECKS_lucuma_hhd))
+
+ci-eco-lane: ci-route-lucuma_hhd
 	$(call ci_lane,$(CI_ECO_CONFIG),$(CI_ECO_STEPS),LAYOUT_CHECKS=$(CI_LAYOUT_CHECKS_$(CI_ECO_CONFIG)))
 
 ci-layout-lane-lucuma_hhd_levels8:
@@ -107,7 +114,8 @@ ci:
 	mkdir -p "$$(readlink -m build)" $(CI_DIR)
 	: > $(CI_LOG)
 	start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j 3 $(CI_CONFIGS:%=ci-layout-lane-%) ci-function-lane || true; \
+	$(MAKE) --no-print-directory CONFIG=$(CI_ECO_CONFIG) sources > $(CI_DIR)/sources.log 2>&1 || { cat $(CI_DIR)/sources.log; exit 1; }; \
+	$(MAKE) --no-print-directory -j 4 $(CI_CONFIGS:%=ci-layout-lane-%) ci-eco-lane ci-function-lane || true; \
 	echo "CI time $$(( $$(date +%s) - start )) s" | tee -a $(CI_LOG)
 	sort -k2,2 -s $(CI_LOG) | grep -E '^(PASS|FAIL)'
 	passed=$$(grep -c '^PASS' $(CI_LOG) || true); \
