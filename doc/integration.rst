@@ -237,6 +237,43 @@ functional file with ``scan_en`` free, so that the shift paths are buffered and
 repaired for hold with the rest. Sign-off times functional mode with ``scan_en``
 at 0.
 
+Hold at the digest input
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each digest port goes straight to its input register (``u_ingress.s0_key`` and
+the valid flop) through one input buffer and up to four hold buffers (two key
+bits of release 1.1 have none). The hold budget is a minimum input delay of
+0 ps from the mean clock arrival at the block's registers, with the BUFx2 LVT
+driver and 5 fF of load, and both the clock and the data are counted at the
+input of their BUFx2 drivers. At FF sign-off places that mean at the early
+clock arrival of the register nearest it, 153.2 ps after the clock edge in
+release 1.1 and 142.6 ps in release 1.0. A parent must not let the digest
+change earlier than that at FF. The block alone still meets hold with the data
+earlier by its worst digest slack. A block timed flat in its parent has read
+hold 4 to 6 ps worse than on its own, so we ask for 6 ps beyond the block's
+slack. That margin binds only release 1.1, where it moves the earliest change
+3 ps later than the budget.
+
+=============================================  ============================  ============================
+Figure at FF                                   Release 1.0 (S10, S4)         Release 1.1 (S8)
+=============================================  ============================  ============================
+Worst digest hold at sign-off                  +9.95 ps, ``digest_key[89]``  +3.35 ps, ``digest_key[59]``
+Earliest change the block meets alone          9.95 ps before the mean       3.35 ps before the mean
+Minimum hold the parent must guarantee         0 ps after the mean           0 ps after the mean
+Recommended, with the 6 ps flat-timing margin  0 ps after the mean           3 ps after the mean
+Mean register arrival (early) from the clock   142.6 ps                      153.2 ps
+=============================================  ============================  ============================
+
+Time the block with ``constraints/func.sdc`` read after the block's
+parasitics, as sign-off does, or with sign-off's ``effective.sdc``. The
+layout's ``6_final.sdc`` names a reference register that was chosen before any
+parasitics were loaded, and at FF its clock comes 11.8 ps after the mean in
+release 1.1 and 3.5 ps in release 1.0. It therefore reads every digest hold
+10.3 ps (release 1.1) or 2.9 ps (release 1.0) better than sign-off, and moves
+the other ``clk`` port budgets by as much (run record r15). The Liberty models
+time the ports from the clock edge at the block's pin and carry no reference
+register.
+
 Power
 -----
 
@@ -373,8 +410,10 @@ this current. A chip grid sized for release 1.0 (10.5 mV at 313 mA, about
 34 mOhm) would drop about 13.6 mV here, 1.94%, and the sum would pass 3%.
 
 Hold at FF passes by 3.4 ps on the block's own parasitics, less than release
-1.0's 4.7 ps. The worst hold path is the digest input ``digest_key[59]``, on
-which sign-off's extraction reads about 3.6 ps worse than the router's. The
-flow's repair aims 4 ps above its 3 ps margin in the derivative (run record
-r12). A chip team that times the block flat should repair hold there.
+1.0's 4.7 ps. The worst hold path is the digest input ``digest_key[59]``. The
+layout read it 9.9 ps better than sign-off, not because of extraction but
+because its SDC picked a late reference register for the port budgets (run
+record r15, and section Hold at the digest input). The flow's repair aims
+4 ps above its 3 ps margin in the derivative (run record r12). A chip team
+that times the block flat should repair hold there.
 

@@ -73,9 +73,12 @@ Known limits
 
 - The SRAM macros have typical-only views. Timing through them carries a 10%
   derate, and every timing and power figure through them is an estimate.
-- Hold at FF passes by 3.4 ps on the block's own parasitics, on a digest input
-  whose reading differs by about 3.6 ps between the router's extraction and
-  sign-off's. It was not measured with the block timed flat in a parent.
+- Hold at FF passes by 3.4 ps on the block's own parasitics, on the digest
+  input ``digest_key[59]``. The layout read this path 9.9 ps better than
+  sign-off because its SDC took a late reference register for the port
+  budgets, not because of extraction (run record r15). It was not measured
+  with the block timed flat in a parent. The integration notes give the hold
+  that a parent must provide at the digest port.
 - DRC ran the flow's KLayout deck on 89 of the die's 442 windows, which the
   sign-off command samples, and 103,822 markers in 13 rules that stock blocks
   break too were not judged. LVS traced metal and vias to the cells' pins

@@ -230,6 +230,10 @@ figures are recorded under ``lucuma_hhd_levels8``.
      - 16,422
      - `r14_both_configurations`_
 
+Record `r15_digest_hold`_ ran no layout. It timed the digest inputs of S8's and
+S10's builds at FF with both extractions and both reference registers, and
+found why the layout reads their hold better than sign-off.
+
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_shadow_read: r02_shadow_read.rst
 .. _r03_early_sdc: r03_early_sdc.rst
@@ -244,3 +248,4 @@ figures are recorded under ``lucuma_hhd_levels8``.
 .. _r12_levels8_first_layout: r12_levels8_first_layout.rst
 .. _r13_levels8_signoff: r13_levels8_signoff.rst
 .. _r14_both_configurations: r14_both_configurations.rst
+.. _r15_digest_hold: r15_digest_hold.rst
