@@ -1347,8 +1347,12 @@ Cells and nets
 
 The decode is shared. ``statistic_write`` is high when the request is
 synchronized and not yet acknowledged, the core is out of reset, the access
-is a write and the address bits 9 to 3 are 0010000. It takes three inverters
-for address bits 2 to 0, a NOR3, two AND4 and an AND3. Each statistic then has
+is a write and the address bits 9 to 3 are 0010000. It takes a NOR3, two AND4
+and an AND3, and for each of address bits 2 to 0 a buffer and an inverter.
+The low address bits also drive the release's read multiplexer, so the
+buffer keeps the eight decode loads off their flops. Loaded directly, the
+flop of address bit 0 drove 14 loads, and the read path from the address to
+``read_hold`` lost 62 ps at SS in run E2. Each statistic then has
 an AND4 on the low address bits, whose output is the clear, and an INVx3 that
 drives ``keep`` (low in the clear's cycle) to the statistic's 5 or 32 bits.
 
@@ -1361,17 +1365,18 @@ MAX_LATENCY).
 ======================================  =============================  =======
 Part                                    Cells                          Count
 ======================================  =============================  =======
-Write decode                            3 INV, NOR3, 2 AND4, AND3      7
+Write decode                            3 BUF, 3 INV, NOR3, 2 AND4,    10
+                                        AND3
 Clear and keep, seven statistics        AND4 and INVx3 each            14
 Bits above the event width              AND2                           180
 Event bits                              NOR2 or NOR3, and AO21         34
-All                                                                    235
+All                                                                    238
 ======================================  =============================  =======
 
-The nets whose pins change are the 235 new output nets, the 197 old
+The nets whose pins change are the 238 new output nets, the 197 old
 next-state nets, which now end on the new gate, and 32 release nets that gain
 a load: the 14 decode inputs, the 17 event registers and the latency valid
-bit. That is 464 nets to route.
+bit. That is 467 nets to route.
 
 Placement and layers
 ~~~~~~~~~~~~~~~~~~~~
@@ -1383,7 +1388,7 @@ decode on the acknowledge flop), locks every release cell, and lets the
 legalizer move the new cells into the nearest free sites of the register
 unit. At 68% utilization there is room beside almost every statistic flop:
 in the layout of run E1 the largest move was 8.5 um, and twelve cells moved
-more than one row. Only the 464 nets lose their wires and are routed again.
+more than one row. Only the 467 nets lose their wires and are routed again.
 The rest of the routing, the clock tree, the power grid and the pins stay.
 Fill is laid again at the end.
 
@@ -1412,8 +1417,8 @@ Worst hold on a new path, FF          none                +26.4 ps
 ====================================  ==================  ==================
 
 The ECO's own goals follow from these counts, each with a small allowance:
-at most 240 cells added (235 and a few repair buffers), none removed, resized
-or moved, and at most 475 nets rerouted (464 and up to ten neighbours that
+at most 245 cells added (238 and a few repair buffers), none removed, resized
+or moved, and at most 480 nets rerouted (467 and up to ten neighbours that
 the router may move). The frozen check holds ports, pins, pin order, outline,
 clock tree and placement against release 1.0's routed layout.
 

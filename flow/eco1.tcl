@@ -13,6 +13,7 @@ set prefix eco1
 
 # Cells of the patch
 set inverter INVx1_ASAP7_75t_L
+set buffer BUFx2_ASAP7_75t_L
 set keep_driver INVx3_ASAP7_75t_L
 set nor3 NOR3x1_ASAP7_75t_L
 set and4 AND4x1_ASAP7_75t_L
@@ -147,10 +148,18 @@ set cell [add_cell $and3 ${prefix}_statistic_write_and $decode_x $decode_y]
 [$cell findITerm C] connect $upper_zeros
 [$cell findITerm Y] connect $statistic_write
 
+# The low address bits drive the read multiplexer of the release, so each
+# gets one buffer, and the eight decode loads hang on the buffer. Loaded
+# directly, address[0]'s flop slowed the read path by 62 ps (run E2).
 foreach bit {0 1 2} {
+  set low_address($bit) [add_net ${prefix}_not_address_$bit]
+  set cell [add_cell $buffer ${prefix}_not_address_buf_$bit $decode_x $decode_y]
+  [$cell findITerm A] connect $not_address($bit)
+  [$cell findITerm Y] connect $low_address($bit)
+
   set address($bit) [add_net ${prefix}_address_$bit]
   set cell [add_cell $inverter ${prefix}_address_inv_$bit $decode_x $decode_y]
-  [$cell findITerm A] connect $not_address($bit)
+  [$cell findITerm A] connect $low_address($bit)
   [$cell findITerm Y] connect $address($bit)
 }
 foreach net [concat $not_request $not_write_enable $not_acknowledge $not_reset [lmap bit {0 1 2 3 4 5 6 7 8 9} {set not_address($bit)}]] {
@@ -170,7 +179,7 @@ foreach {name offset width events} $statistics {
     if {($offset >> $bit) & 1} {
       [$cell findITerm $pin] connect $address($bit)
     } else {
-      [$cell findITerm $pin] connect $not_address($bit)
+      [$cell findITerm $pin] connect $low_address($bit)
     }
   }
   [$cell findITerm Y] connect $clear

@@ -108,7 +108,7 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # Bounds of the ECO, from the design plan's count of its cells and nets
 [[goal]]
 figure = "cells_added"
-max = 240
+max = 245
 
 [[goal]]
 figure = "cells_removed"
@@ -124,4 +124,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 475
+max = 480
