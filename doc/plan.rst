@@ -1422,6 +1422,23 @@ or moved, and at most 480 nets rerouted (467 and up to ten neighbours that
 the router may move). The frozen check holds ports, pins, pin order, outline,
 clock tree and placement against release 1.0's routed layout.
 
+Verification of the clear
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model keeps a short history of each statistic's increments by count
+cycle, and applies a clear in the core cycle that performs it, which the
+testbench finds from the port timing by the specification's rule. The new
+run ``clear`` clears each statistic before epoch 0, in traffic and at rest,
+places one event of each statistic one count cycle before, at and after the
+clear's cycle, clears KEY_WRITES_LOST inside a run of drops, cuts clears by a
+configuration reset at eight phases, and meets a core reset five ways. It
+checks every read against the model, and the export headers' epoch numbers
+and digest counts too. The release's two random runs become one run that
+plays seed 1 and then, from a fresh power-up, seed 2 with the same stimulus
+as its own run, so the ECO keeps twelve runs. The run ``clear`` fails on
+release 1.0's RTL, on an RTL where a clear wins over its cycle's event, and
+on one where a clear of DIGESTS also clears EPOCHS.
+
 Verification
 ------------
 
