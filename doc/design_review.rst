@@ -167,3 +167,95 @@ The RTL scales with the level count, and the findings lie around it.
      - The derivative's integration notes give the chip's share from its own
        drop analysis, as a current and a grid resistance.
      - power and IR checks in S8; integration notes, Power
+
+Release 1.0.1
+-------------
+
+The statistics clear was read by a reviewer who had no part in it, with the
+requirements, the interface specification, the ECO's plan, its RTL patch,
+its script and its configuration. The reviewer worked cases cycle by cycle
+with a port-level testbench of their own on the patched RTL and on the ECO's
+routed netlist. The first rows are the hazards of the change itself, the
+others the findings of that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A clear meets an event of its statistic in the same core cycle, for
+       example the last beat of an export and a clear of EXPORTS. Clearing
+       after the increment would lose the event.
+     - high
+     - The clear replaces the old count by zero ahead of the adder, so the
+       event of the clear's cycle starts the new count. MAX_LATENCY compares
+       the new sample with zero.
+     - ``clear`` (each statistic with its event one cycle before, at and
+       after its count cycle)
+   * - H2
+     - A clear arrives during a core reset, or is pending when it starts.
+     - medium
+     - The core reset only holds off service, so the clear is performed once
+       after the reset, on statistics that are already zero.
+     - ``clear`` (both orders)
+   * - H3
+     - A configuration reset cuts the handshake of a clear.
+     - medium
+     - The clear is one core cycle's write. It is performed in one cycle or
+       not at all, and the host repeats it.
+     - ``clear`` (reset at each handshake phase)
+   * - H4
+     - A clear of one statistic changes another, or the export header's epoch
+       number or digest count.
+     - medium
+     - Each clear decodes its own address. The export header's counts come
+       from the input stage, which the change does not touch.
+     - ``clear``; proof that the released layout differs from the ECO's at
+       exactly the 197 statistic flops
+   * - E1-1
+     - The count-cycle table gave each statistic one cycle too late (EXPORTS
+       two), so a digest at the pins in ``w - 3`` was to survive a clear in
+       ``w`` but reads 0 on the RTL and the netlist.
+     - high
+     - The table was corrected to ``t + 2``, ``b + 2``, ``x + 1`` and
+       ``t + 14``, with a worked example.
+     - ``clear`` at each statistic's count cycle
+   * - E1-2
+     - The ECO gated bit 3 of the key-write counts as an upper bit because its
+       event bit is tied low at six levels, but that flop can power up at 1,
+       and the proof against the patched RTL failed on both registers.
+     - high
+     - Bit 3 takes the event gate like the other count bits.
+     - sign-off ``equiv`` and ``rtl``; ``equiv-layout-pair``
+   * - E1-3
+     - No test wrote a statistic address, so the model, the bench and the
+       mutants knew nothing of the clear.
+     - high
+     - The model and the testbench are patched with the ECO, and the run
+       ``clear`` was added.
+     - ``clear``; mutants in the ECO's sign-off
+   * - E1-4
+     - The specification said both that release 1.1 ignores a write to a
+       statistic and that every release from 1.0.1 on clears it.
+     - medium
+     - The register table names release 1.0.1 as the one that clears.
+     - none needed
+   * - E1-5
+     - The ECO's configuration had no goals, so its bounds on cells and nets
+       were not checked.
+     - low
+     - Goals on cells added, removed, resized and moved and on nets
+       rerouted.
+     - sign-off ``goals``
+   * - E1-6
+     - A read followed by a clear loses the events counted between the two
+       accesses, about 50 core cycles.
+     - low
+     - The specification tells the host to take differences of successive
+       reads and to clear only to start a new count.
+     - none needed

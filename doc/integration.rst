@@ -417,3 +417,35 @@ record r15, and section Hold at the digest input). The flow's repair aims
 4 ps above its 3 ps margin in the derivative (run record r12). A chip team
 that times the block flat should repair hold there.
 
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is release 1.0 with the statistics clear (interface
+specification, Clearing a statistic), made as an ECO on release 1.0's routed
+database. Its hand-off set comes from ``make handoff CONFIG=lucuma_hhd_eco1``
+into ``build/eco1/handoff`` and replaces release 1.0's in the chip. The
+outline, pins, pin order, power pins, clock tree and scan chains are
+unchanged, and the LEF view and the scan order list are release 1.0's byte
+for byte, so the chip's floorplan, its top-level routing to the block and
+its scan connections stay as they are.
+
+The chip must verify these again with the new views:
+
+- DRC and LVS of the chip with the new GDS. The 238 new cells and the 468
+  rerouted nets lie inside the block, on the cell layers and M1 to M7, in and
+  around the register unit.
+- Chip timing with the new netlist, SPEF and Liberty. The block's port
+  budgets hold at sign-off, and the port arcs of the Liberty views are
+  checked against the block as for release 1.0. Inside the block the
+  statistic counters are now the worst core paths (+29.4 ps at SS).
+- Software and register tests. A write to 0x080 to 0x086 now clears the
+  statistic, where release 1.0 ignored it. A register test that writes every
+  address, or a driver that wrote to these addresses, sees different read
+  values afterwards.
+- Test patterns, if any were made for release 1.0. The chains and their
+  order are the same, but the logic between the flops changed, so patterns
+  must be generated again.
+
+The block's power and drop change by the new cells alone. The figures of
+release 1.0.1's sign-off run are in the README.
