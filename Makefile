@@ -233,6 +233,11 @@ pictures: $(PNR_DIR)/6_final.def $(KIT_READY)
 	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(PICTURES_DIR)/units.png \
 	    openroad -exit -no_splash scripts/unit_picture.tcl > $(PICTURES_DIR)/units.log 2>&1
 	grep -A12 '^unit ' $(PICTURES_DIR)/units.log
+ifdef ECO
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(PICTURES_DIR)/$(ECO).png ECO_PREFIX=$(ECO) \
+	    openroad -exit -no_splash scripts/eco_picture.tcl > $(PICTURES_DIR)/$(ECO).log 2>&1
+	grep 'ECO cells' $(PICTURES_DIR)/$(ECO).log
+endif
 
 # Checks
 lint:
