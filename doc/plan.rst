@@ -1406,15 +1406,24 @@ Both leave hundreds of picoseconds. At FF every new path starts at a register
 and passes two to five gates, so hold has tens of picoseconds without
 buffers, and no hold repair is expected.
 
-====================================  ==================  ==================
-Path, on the router's extraction      Release 1.0         Release 1.0.1 (E1)
-====================================  ==================  ==================
-Worst setup, core clock, SS           +73.3 ps            +22.5 ps
-Worst counter path (key_writes[31])   more than +73 ps    +22.5 ps
-Clear path from the address, SS       none                +294.4 ps
-Worst hold, FF                        +5.1 ps             +5.1 ps
-Worst hold on a new path, FF          none                +26.4 ps
-====================================  ==================  ==================
+The table gives the figures of the ECO's layout (run record r16).
+
+======================================  ==================  ==================
+Path                                    Release 1.0         Release 1.0.1
+======================================  ==================  ==================
+Worst core setup, SS, sign-off          +81.8 ps            +29.4 ps
+``key_writes[31]``, SS, router          +88.2 ps            +22.3 ps
+Address to ``read_hold``, SS, sign-off  +135.4 ps           +118.6 ps
+Clear path from the address, SS,        none                +306.5 ps
+router, against the 735 ps bound
+Worst hold, FF, sign-off                +4.7 ps             +4.7 ps
+Worst hold on a new path, FF, router    none                +26.5 ps
+======================================  ==================  ==================
+
+The counter paths lost more than the AND2's own 22 ps, because the
+next-state net now runs to the new gate, which the legalizer placed up to a
+few microns from the flop. They are now the block's worst core paths and
+still meet with 29 ps. No timing repair was needed, and none was made.
 
 The ECO's own goals follow from these counts, each with a small allowance:
 at most 245 cells added (238 and a few repair buffers), none removed, resized
