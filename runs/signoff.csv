@@ -14,6 +14,21 @@ lucuma_hhd,setup_slack_ns,0.081756
 lucuma_hhd,synth_cells,82096
 lucuma_hhd,timed_endpoints,98126
 lucuma_hhd,wire_length_um,660323
+lucuma_hhd_eco1,bench_digests_per_cycle,1
+lucuma_hhd_eco1,bench_update_latency_cycles,13
+lucuma_hhd_eco1,cell_area_um2,16443
+lucuma_hhd_eco1,core_area_um2,32502
+lucuma_hhd_eco1,die_area_um2,34121.4
+lucuma_hhd_eco1,excepted_endpoints,3724
+lucuma_hhd_eco1,exceptions,8
+lucuma_hhd_eco1,hold_slack_ns,0.004705
+lucuma_hhd_eco1,max_delays_ns,0.735
+lucuma_hhd_eco1,period_ns,0.735
+lucuma_hhd_eco1,power_mw,218.783
+lucuma_hhd_eco1,setup_slack_ns,0.029384
+lucuma_hhd_eco1,synth_cells,81827
+lucuma_hhd_eco1,timed_endpoints,98126
+lucuma_hhd_eco1,wire_length_um,661515
 lucuma_hhd_levels8,bench_digests_per_cycle,1
 lucuma_hhd_levels8,bench_update_latency_cycles,13
 lucuma_hhd_levels8,cell_area_um2,20282.7
