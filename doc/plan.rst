@@ -1321,18 +1321,29 @@ Synthesis kept every register's RTL name with a suffix for its kind
 Every flop of the routed block is a scan flop with a QN output only, so each
 register gives the complement of its value.
 
-=====================================  =====  ==========================================
-Registers                              Bits   Use in the ECO
-=====================================  =====  ==========================================
-``u_regs.digests`` to ``key_writes_lost``  6 x 32 D net cut and gated
-``u_regs.max_latency``                 5      D net cut and gated
-``u_regs.digest_event`` and the
-other event registers                  17     QN kept in the clear's cycle
-``u_regs.u_request_sync.sync_out``,
-``acknowledge``, ``u_reset_sync.reset``,
-``u_cfg_port.write_enable``            4      QN into the write decode
-``u_regs.u_cfg_port.address``          10     QN into the address decode
-=====================================  =====  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 38
+
+   * - Registers
+     - Bits
+     - Use in the ECO
+   * - ``u_regs.digests`` to ``u_regs.key_writes_lost``
+     - 6 x 32
+     - D net cut and gated
+   * - ``u_regs.max_latency``
+     - 5
+     - D net cut and gated
+   * - ``u_regs.digest_event`` and the other event registers
+     - 17
+     - QN kept in the clear's cycle
+   * - ``u_regs.u_request_sync.sync_out``, ``u_regs.acknowledge``,
+       ``u_reset_sync.reset``, ``u_regs.u_cfg_port.write_enable``
+     - 4
+     - QN into the write decode
+   * - ``u_regs.u_cfg_port.address``
+     - 10
+     - QN into the address decode
 
 The 17 event bits are one each for DIGESTS, EPOCHS, EXPORTS and OVERRUNS, the
 four bits of each key-write count and the five bits of the latency sample.

@@ -14,7 +14,12 @@ release 1.0's limits, a frozen table that starts from release 1.0's routed
 layout, and goals on the ECO's cells and nets. It builds into ``build/eco1``
 with ``CONFIG=lucuma_hhd_eco1`` on every make target.
 
-@SIGNOFF@
+Its layout is built from commit ff5dc61. A whole sign-off run from a clean
+checkout of that commit (run S11) gave SIGNOFF PASS, and the release run S12
+on the same build gave @S12_VERDICT@. The project's own checks passed on the
+same build. In that checkout, releases 1.0 and 1.1 rebuilt their
+synthesized netlists and routed DEFs byte for byte (run record r16), so both
+stay as released.
 
 What changes
 ------------
@@ -42,7 +47,38 @@ against release 1.0's routed layout.
 Results
 -------
 
-@RESULTS@
+=================================  ====================  =======================
+Target                             Specification         Release 1.0.1 (S11)
+=================================  ====================  =======================
+Core clock, setup at SS            735 ps                +29.4 ps slack
+Hold at FF                         not negative          +4.7 ps slack
+Scan shift, setup at SS            10 ns                 +118.6 ps slack
+Digests per cycle, sustained       1                     1.0
+Digest to tracker update           at most 15 cycles     13 cycles
+Static IR drop, VDD / VSS          at most 3%            1.49% / 1.44%
+SLVT share                         at most 25%           3.0%
+Cells added, removed, resized,     at most 245, 0, 0, 0  238, 0, 0, 0
+moved
+Nets rerouted                      at most 480           468
+Coverage, lines and branches       at least 90%          100%, 100%
+Mutants, all and control           26 of 30, 14 of 20    29 of 30, 18 of 20
+=================================  ====================  =======================
+
+Contents
+--------
+
+===========================  ====================================================
+Item                         Where
+===========================  ====================================================
+RTL, model, bench patches    ``eco/eco1``, applied to a copy in ``build/eco1/src``
+ECO stage                    ``flow/eco1.tcl`` on release 1.0's routed database
+Design description           ``designs/lucuma_hhd_eco1.json``
+Sign-off configuration       ``signoff/lucuma_hhd_eco1.toml``
+Hand-off set                 ``make handoff CONFIG=lucuma_hhd_eco1``
+Documents                    interface specification (Clearing a statistic),
+                             design plan (Release 1.0.1), integration notes,
+                             design review, run record r16
+===========================  ====================================================
 
 Applying the ECO
 ----------------

@@ -6,7 +6,10 @@ setup at SS in functional mode, hold is the worst hold slack at FF, and a dash
 means the run did not reach that figure. Area is standard-cell area without
 macros. A record of each run that decided something is linked in the last
 column. Runs R12 and later on eight levels are the derivative's, and their
-figures are recorded under ``lucuma_hhd_levels8``.
+figures are recorded under ``lucuma_hhd_levels8``. Runs E1 to E3 are the
+ECO stage of release 1.0.1 on release 1.0's routed database, with WNS and
+hold from sign-off where it ran (E1 from the router), and S11 and S12 its
+sign-off, recorded under ``lucuma_hhd_eco1``.
 
 .. list-table::
    :header-rows: 1
@@ -230,6 +233,57 @@ figures are recorded under ``lucuma_hhd_levels8``.
      - 16,422
      - `r14_both_configurations`_
 
+   * - E1
+     - e1337fb, release 1.0.1
+     - ECO stage on release 1.0's routed database
+     - +22.5
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - -
+     - `r16_eco1`_
+   * - E2
+     - 92f0c79, release 1.0.1
+     - ECO stage, sign-off subset
+     - +29.3
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 16,443
+     - `r16_eco1`_
+   * - E3
+     - 04ab623, release 1.0.1
+     - ECO stage, sign-off subset
+     - +29.4
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 16,443
+     - `r16_eco1`_
+   * - S11
+     - ff5dc61, release 1.0.1, clean checkout
+     - whole sign-off, PASS, recorded
+     - +29.4
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 16,443
+     - `r16_eco1`_
+   * - S12
+     - @S12_COMMIT@, release 1.0.1, S11's build
+     - release sign-off
+     - +29.4
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 16,443
+     - `r16_eco1`_
+
 Record `r15_digest_hold`_ ran no layout. It timed the digest inputs of S8's and
 S10's builds at FF with both extractions and both reference registers, and
 found why the layout reads their hold better than sign-off.
@@ -249,3 +303,4 @@ found why the layout reads their hold better than sign-off.
 .. _r13_levels8_signoff: r13_levels8_signoff.rst
 .. _r14_both_configurations: r14_both_configurations.rst
 .. _r15_digest_hold: r15_digest_hold.rst
+.. _r16_eco1: r16_eco1.rst
