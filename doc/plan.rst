@@ -1527,3 +1527,10 @@ Weaknesses
   reaches the case.
 - Scan is checked by shifting through every chain. No test patterns were
   generated, so fault coverage is not known.
+- Release 1.0.1: the sign-off mutant draw put no mutant into the clear
+  logic. The run ``clear`` was seen to fail on three faults made by hand
+  instead (no clear, a clear that wins over its cycle's event, a clear of
+  DIGESTS that also clears EPOCHS). A clear cut by a configuration reset is
+  accepted only as performed in the simulated access cycle or not at all, and
+  the clock periods never put a ``cfg_clk`` edge on a ``clk`` edge, so the
+  rule for coincident edges is not exercised.

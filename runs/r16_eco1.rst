@@ -193,3 +193,32 @@ which sign-off's equivalence check compares with. The layout is release
 1.0's with 238 cells added.
 
 @S12@
+
+Landing checks
+--------------
+
+The landing checks gained an ECO lane, which starts once release 1.0's lane
+has routed its database and runs the ECO stage, the GDS, the sign-off
+command's routing and slack checks of the ECO's layout, the proofs against
+the patched RTL, and the proof that release 1.0's layout differs. The ECO's
+lock, design and bench checks run in the function lane. A run from a fresh
+clone of commit d975436 with an empty ``HOME``, as ``CI=true bash .ci/run``,
+passed all 38 steps and exited with 0 after 1,816 s (30.3 minutes). The first
+release run S12 was beside it for its first 13 minutes, until the machine ran
+out of memory and killed S12's sign-off process, so these times are somewhat
+high:
+
+=====================================  ================  ============
+Lane                                   Steps             Time
+=====================================  ================  ============
+release 1.0 layout                     12                1,815 s
+ECO, after release 1.0's 180 s route   5                 902 s
+eight-level layout                     12                1,431 s
+function checks, all three             9                 1,176 s
+=====================================  ================  ============
+
+The ECO's routing and slack checks took 749 s, the two proofs 94 s. CI
+leaves the ECO's coverage, mutants, gate-level simulation, constraint
+checks, power, drop, DRC and LVS to ``make signoff``. Two whole sign-off runs
+side by side, or one beside the landing checks, do not fit in the machine's
+48 GB.
