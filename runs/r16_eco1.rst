@@ -24,9 +24,9 @@ Proofs
 ------
 
 The direct proof of E1's netlist against the patched RTL ran for its whole
-budget of 20 minutes and ended without an answer::
-
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+budget of 20 minutes and ended without an answer: it found no relation
+between the registers of the two designs (the tool's log lines are in
+``tools/logs/eco1_proofs.txt``).
 
 The proof takes the synthesis stages of the patched RTL as hints. Those belong
 to the resynthesized netlist, whose internal nets share their names with
@@ -37,10 +37,8 @@ synthesis it had no answer after ten minutes either, and was stopped.
 The proof was therefore split in two. ``equiv-synth`` proves the resynthesized
 netlist equal to the patched RTL (14 s), and ``equiv-layout-pair`` proves the
 ECO's netlist equal to the resynthesized one register by register. On E1 the
-second proof found a real difference at once::
-
-    points that differ, with registers paired by name or behaviour (2):
-      u_regs.key_writes[3]$_SDFF_PP0_:data, u_regs.key_writes_lost[3]$_SDFF_PP0_:data
+second proof found a real difference at once, in the next state of two
+registers, ``u_regs.key_writes[3]`` and ``u_regs.key_writes_lost[3]``.
 
 The flops of ``accepted_count[3]`` and ``lost_count[3]`` have a constant D, but
 they can power up at 1, and the patched RTL then loads that bit on a clear.
@@ -49,10 +47,8 @@ E2 on, bit 3 takes the event gate like the other count bits (235 cells), and
 both proofs pass (6 s for the pair).
 
 The released layout is shown to differ from the ECO's. Compared register by
-register, the two netlists differ at exactly the 197 statistic flops::
-
-    eqcheck exit 1 after 3 s: Verdict: NOT-EQUIVALENT (exit 1)
-    points that differ, with registers paired by name or behaviour (197): u_regs.digests[0]$_SDFF_PP0_:data, ...
+register, the two netlists are not equivalent, and they differ in the next
+state of exactly the 197 statistic flops (3 s).
 
 E2: sign-off subset
 -------------------
