@@ -16,7 +16,7 @@ with ``CONFIG=lucuma_hhd_eco1`` on every make target.
 
 Its layout is built from commit ff5dc61. A whole sign-off run from a clean
 checkout of that commit (run S11) gave SIGNOFF PASS, and the release run S12
-on the same build gave @S12_VERDICT@. The project's own checks passed on the
+on the same build gave SIGNOFF PASS with the release bars and nothing open ("SIGNOFF PASS lucuma_hhd_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults"). The project's own checks passed on the
 same build. In that checkout, releases 1.0 and 1.1 rebuilt their
 synthesized netlists and routed DEFs byte for byte (run record r16), so both
 stay as released.

@@ -274,8 +274,8 @@ sign-off, recorded under ``lucuma_hhd_eco1``.
      - 16,443
      - `r16_eco1`_
    * - S12
-     - @S12_COMMIT@, release 1.0.1, S11's build
-     - release sign-off
+     - 5f76e78, release 1.0.1, S11's build
+     - release sign-off, PASS
      - +29.4
      - 0
      - +4.7

@@ -188,7 +188,22 @@ The synthesized cells of 1.0.1 count the resynthesis of the patched RTL,
 which sign-off's equivalence check compares with. The layout is release
 1.0's with 238 cells added.
 
-@S12@
+S12: release bars
+-----------------
+
+S12 ran the sign-off command with the release bars on S11's build, from the
+same clone brought to commit 5f76e78, which adds only S11's figures to
+``runs/signoff.csv``::
+
+    signoff run signoff/lucuma_hhd_eco1.toml --release -j 4 --out build/eco1/signoff/release
+
+It took 41 minutes. The verdict line::
+
+    SIGNOFF PASS lucuma_hhd_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check passed 17 of 17 items against S11's figures. A first attempt
+of S12 was killed by the kernel for lack of memory after 20 minutes, while
+the landing checks ran beside it, and was repeated alone.
 
 Landing checks
 --------------
