@@ -41,7 +41,7 @@ set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
 # Bound the reset wires to one core period, so that a reset edge reaches its
 # synchronizer within a cycle of leaving the pin.
-set_max_delay -ignore_clock_latency 735 -from [get_ports {rst_n cfg_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n cfg_rst_n}]
 # A reset edge can come at any time relative to either clock, and the
 # synchronizer absorbs it, so no hold check applies.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
@@ -50,11 +50,11 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 # The request and the acknowledge each pass a two-flop synchronizer, and the
 # four-phase handshake holds the address, write data and read data stable
 # until the synchronized edge has been seen. A crossing value is used at least
-# one period of the capturing clock after its launch, so the shorter period
-# (735 ps) bounds the request, address and write data into clk.
-set_max_delay -ignore_clock_latency 735 -from [get_clocks cfg_clk] -to [get_clocks clk]
+# one period of the capturing clock after its launch, so the shorter period,
+# the core's, bounds the request, address and write data into clk.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks cfg_clk] -to [get_clocks clk]
 # The acknowledge and the read data into cfg_clk are bounded the same way.
-set_max_delay -ignore_clock_latency 735 -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks cfg_clk]
 # The clocks have no fixed phase, so a hold check from cfg_clk to clk has no
 # meaning. The synchronizers and the held values cover it.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]

@@ -1,7 +1,8 @@
 # Lucuma-HHD functional mode (times in ps, capacitance in fF)
 
 # Core clock
-create_clock -name clk -period 735 [get_ports clk]
+source constraints/period.sdc
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

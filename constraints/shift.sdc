@@ -1,5 +1,9 @@
 # Lucuma-HHD scan shift mode (times in ps, capacitance in fF)
 
+# The crossing and reset bounds of the shared constraints take the
+# functional core period.
+source constraints/period.sdc
+
 # Core clock, shift rate
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 150 [get_clocks clk]
