@@ -49,11 +49,15 @@ SPEF_CORNERS := slow typical fast
 
 # Sources
 # An ECO configuration builds from a patched copy of the RTL, the model and
-# the testbench in its build folder. rtl/ itself stays as released.
+# the testbench in its build folder. rtl/ itself stays as released. A
+# configuration with SOURCES_CONFIG takes the patched copy that this other
+# configuration makes.
 RELEASE_RTL := rtl/hhd_pkg.sv $(filter-out rtl/hhd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MODELS := $(sort $(wildcard tb/cells/*.sv tb/macros/*.sv))
 ifdef ECO
 ECO_SOURCES := $(BUILD_DIR)/src
+endif
+ifdef ECO_SOURCES
 RTL := $(RELEASE_RTL:%=$(ECO_SOURCES)/%)
 MODEL := $(ECO_SOURCES)/model/hhd_model_pkg.sv
 BENCH := $(ECO_SOURCES)/tb/lucuma_hhd_tb.sv
@@ -63,9 +67,11 @@ MODEL := model/hhd_model_pkg.sv
 BENCH := tb/lucuma_hhd_tb.sv
 endif
 BENCH_FILES = $(RTL) $(MODEL) $(MODELS) $(BENCH)
-SDC_FUNC := constraints/func.sdc
-SDC_SHIFT := constraints/shift.sdc
-SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/common.sdc /opt/signoff/sdc.tcl
+# A configuration may name its own mode files, which read the shared ones.
+SDC_FUNC := $(or $(CONFIG_SDC_FUNC),constraints/func.sdc)
+SDC_SHIFT := $(or $(CONFIG_SDC_SHIFT),constraints/shift.sdc)
+SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) $(CONFIG_SDC_SHARED) constraints/period.sdc constraints/common.sdc \
+	/opt/signoff/sdc.tcl
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 # Layout stages read these from their environment.
@@ -118,13 +124,20 @@ $(RTL) $(MODEL) $(BENCH) &: $(STAMPS)/sources.sum
 	for patch in $(ECO_PATCHES); do \
 	    patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch; \
 	done
+else ifdef SOURCES_CONFIG
+.PHONY: patched-sources
+patched-sources:
+	$(MAKE) --no-print-directory CONFIG=$(SOURCES_CONFIG) sources
+
+$(RTL) $(MODEL) $(BENCH): patched-sources
+	@:
 endif
 
 .PHONY: sources
 sources: $(RTL) $(MODEL) $(BENCH)
 
 # Synthesis
-SYNTH_INPUTS = $(STAMPS)/kit.sum tools/synth.tcl $(RTL) $(SDC_FUNC) constraints/common.sdc /opt/signoff/sdc.tcl
+SYNTH_INPUTS = $(STAMPS)/kit.sum tools/synth.tcl $(RTL) $(SDC_FILES)
 
 $(STAMPS)/synth.sum: FORCE $(KIT_READY) $(RTL) | $(STAMPS)
 	@scripts/stamp.sh $@ --text "$(SYNTH) $(RTL_DEFINES) $(FLOW_THREADS)" $(SYNTH_INPUTS)
@@ -140,15 +153,32 @@ FLOW_STAGES := floorplan scan_swap pdn place cts route finish eco eco1
 FLOW_SHARED = $(filter-out $(FLOW_STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl)) $(wildcard $(PNR_HOOKS)/*.tcl) \
 	$(FLOW_VARIANT)
 
-# $(call layout_stage,TARGET,SCRIPT,INPUT,OUTPUTS): the first output is OUT_DB
+# $(call layout_stage,TARGET,SCRIPT,INPUT,OUTPUTS): the first output is OUT_DB.
+# STAGE_INPUTS_TARGET names further inputs of one stage.
 define layout_stage
-$(STAMPS)/$(1).sum: FORCE $(3) | $(STAMPS)
-	@scripts/stamp.sh $$@ --text "$$(PNR)" $$(STAMPS)/kit.sum flow/$(2).tcl $$(FLOW_SHARED) $$(SDC_FILES) $(3)
+$(STAMPS)/$(1).sum: FORCE $(3) $$(STAGE_INPUTS_$(1)) | $(STAMPS)
+	@scripts/stamp.sh $$@ --text "$$(PNR)" $$(STAMPS)/kit.sum flow/$(2).tcl $$(FLOW_SHARED) $$(SDC_FILES) $(3) \
+	    $$(STAGE_INPUTS_$(1))
 
 $(4) &: $(STAMPS)/$(1).sum | $(PNR_DIR) $(LOGS)
 	IN_DB=$(filter %.odb,$(3)) OUT_DB=$(firstword $(4)) \
 	$$(PNR) flow/$(2).tcl 2>&1 | tee $(LOGS)/$(1).log
 endef
+
+# Pins of a drop-in configuration, from its reference release's LEF, which
+# that release's own build makes
+ifdef REFERENCE_CONFIG
+PIN_REFERENCE_LEF := $(REFERENCE_LEF)
+export PIN_REFERENCE_LEF
+STAGE_INPUTS_floorplan := $(REFERENCE_LEF)
+
+.PHONY: reference-lef
+reference-lef:
+	env -u PIN_REFERENCE_LEF $(MAKE) --no-print-directory CONFIG=$(REFERENCE_CONFIG) $(REFERENCE_LEF)
+
+$(REFERENCE_LEF): reference-lef
+	@:
+endif
 
 ifndef ECO
 $(eval $(call layout_stage,floorplan,floorplan,$(NETLIST),$(PNR_DIR)/1_floorplan.odb))
@@ -216,7 +246,7 @@ handoff: $(PNR_DIR)/6_final.gds views check-views $(SCAN_ORDER)
 	cp $(PNR_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(PNR_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP).v
 	cp $(PNR_DIR)/6_final.sdc $(HANDOFF_DIR)/$(TOP).sdc
-	cp $(SDC_FUNC) $(SDC_SHIFT) constraints/common.sdc $(HANDOFF_DIR)/
+	cp $(filter constraints/%,$(SDC_FILES)) $(HANDOFF_DIR)/
 	cp $(VIEWS_DIR)/$(TOP).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib) $(HANDOFF_DIR)/
 	for corner in $(SPEF_CORNERS); do \
 	    cp $(PNR_DIR)/6_final_$$corner.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; \
@@ -251,7 +281,7 @@ bench: | $(LOGS)
 	exit $$status
 
 clean:
-	rm -rf $(STAMPS) $(LOGS) $(SYNTH_DIR) $(PNR_DIR) $(VIEWS_DIR) $(BUILD_DIR)/kit $(ECO_SOURCES)
+	rm -rf $(STAMPS) $(LOGS) $(SYNTH_DIR) $(PNR_DIR) $(VIEWS_DIR) $(BUILD_DIR)/kit $(if $(ECO),$(ECO_SOURCES))
 
 include ci.mk
 include checks.mk

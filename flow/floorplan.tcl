@@ -164,6 +164,64 @@ proc place_edge_pins {names edge layer from to} {
   }
 }
 
+# Signal pins of a block's LEF: name, layer and rectangle in microns
+proc reference_pin_shapes {lef} {
+  set input [open $lef]
+  set shapes {}
+  set pin ""
+  set signal 0
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin $name
+      set signal 0
+      set layer ""
+    } elseif {$pin ne "" && [regexp {^\s*USE\s+SIGNAL} $line]} {
+      set signal 1
+    } elseif {$pin ne "" && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+    } elseif {$pin ne "" && $signal && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+      if {[dict exists $shapes $pin]} {
+        error "reference pin $pin has more than one shape"
+      }
+      dict set shapes $pin [list $layer $x1 $y1 $x2 $y2]
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+      set pin ""
+    }
+  }
+  close $input
+  return $shapes
+}
+
+# Replaces the pins of every signal port by the reference's shape
+proc place_reference_pins {lef} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set shapes [reference_pin_shapes $lef]
+  set placed 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    if {![dict exists $shapes $name]} {
+      error "port $name has no pin in the reference $lef"
+    }
+    lassign [dict get $shapes $name] layer x1 y1 x2 y2
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+    $bpin setPlacementStatus FIRM
+    dict unset shapes $name
+    incr placed
+  }
+  if {[dict size $shapes] > 0} {
+    error "reference pins with no port: [dict keys $shapes]"
+  }
+  puts "Pins: $placed signal pins placed from $lef"
+}
+
 proc bus_bits {name width} {
   set bits {}
   for {set bit 0} {$bit < $width} {incr bit} {
@@ -195,6 +253,12 @@ set west_pins [concat cfg_req cfg_we [bus_bits cfg_addr [bus_width cfg_addr]] \
   rst_n clk cfg_clk cfg_rst_n $scan_pins]
 place_edge_pins $west_pins west $west_pin_layer [expr {$core_lly + 2}] \
   [expr {$band_bottom - $macro_halo - 2}]
+
+# A drop-in configuration takes every signal pin's layer and rectangle from
+# its reference release's LEF instead, whatever the macro band above.
+if {[info exists pin_reference_lef]} {
+  place_reference_pins $pin_reference_lef
+}
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
