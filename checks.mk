@@ -29,7 +29,8 @@ $(CLOCK_GATE_MODELS): $(KIT_READY) scripts/clock_gate_models.tcl
 NETLIST_MODELS = $(CELL_MODELS) $(CLOCK_GATE_MODELS) $(sort $(wildcard tb/macros/*.sv))
 
 .PHONY: checks check-scan check-scan-fails check-scan-order-fails check-views check-views-fails check-reset check-reset-rtl check-reset-netlist \
-	check-reset-fails check-targets check-targets-fails equiv-synth equiv-layout equiv-layout-pair check-levels-fails
+	check-reset-fails check-targets check-targets-fails equiv-synth equiv-layout equiv-layout-pair check-levels-fails \
+	check-drop-in check-drop-in-fails
 
 # An ECO's layout is proved against its resynthesized netlist, which
 # equiv-synth proves against the patched RTL. The direct proof needs the
@@ -40,7 +41,7 @@ EQUIV_LAYOUT := $(if $(ECO),equiv-layout-pair,equiv-layout)
 
 checks: check-scan check-scan-fails check-scan-order-fails check-reset check-reset-fails \
 	check-targets check-targets-fails check-views check-views-fails equiv-synth $(EQUIV_LAYOUT) check-levels-fails \
-	$(if $(ECO),equiv-release-differs)
+	$(if $(ECO),equiv-release-differs) $(if $(REFERENCE_CONFIG),check-drop-in check-drop-in-fails)
 
 # Netlist of the layout
 $(LAYOUT_NETLIST): $(LAYOUT_DEF) scripts/write_netlist.tcl
@@ -181,6 +182,36 @@ check-views-fails: check-views
 	fi
 	grep -E '^FAIL  \w+\[[0-9]+\] (setup|hold)' $(VIEW_CHECK_DIR)/bad/shifted.log
 	echo "view checks failed on the moved pin, the pin on M6 and the shifted arc, as they must"
+
+# Drop-in against the reference release
+# The grade's LEF must match the reference release's LEF in size, pin names,
+# every signal pin's shapes and the supply ports. The reference LEF comes from
+# that release's own build.
+ifdef REFERENCE_CONFIG
+DROP_IN_DIR := $(CHECKS_DIR)/drop_in
+# The pin that tests/cases/move_lef_pin.py changes
+MOVED_PIN := digest_key[17]
+
+check-drop-in: $(VIEWS_DIR)/$(TOP).lef $(REFERENCE_LEF)
+	$(PYTHON) scripts/check_drop_in.py $(VIEWS_DIR)/$(TOP).lef $(REFERENCE_LEF)
+
+# One pin moved a track, and the same pin on M6
+check-drop-in-fails: check-drop-in
+	mkdir -p $(DROP_IN_DIR)
+	for case in moved:rectangle layer:layers; do \
+	    mode=$${case%%:*}; \
+	    $(PYTHON) tests/cases/move_lef_pin.py $$mode $(VIEWS_DIR)/$(TOP).lef $(DROP_IN_DIR)/$$mode.lef; \
+	    if $(PYTHON) scripts/check_drop_in.py $(DROP_IN_DIR)/$$mode.lef $(REFERENCE_LEF) \
+	            > $(DROP_IN_DIR)/$$mode.log; then \
+	        echo "drop-in check passed a LEF with one pin $$mode"; exit 1; \
+	    fi; \
+	    grep -F "FAIL  pin $(MOVED_PIN): $${case#*:} " $(DROP_IN_DIR)/$$mode.log; \
+	done
+	echo "drop-in check failed on the moved pin and the pin on M6, as it must"
+else
+check-drop-in check-drop-in-fails:
+	@echo "FAIL  $@: configuration $(CONFIG) has no drop-in reference"; exit 1
+endif
 
 # Level count
 # The top's default is fixed at a count other than this configuration's: six

@@ -9,22 +9,35 @@ set flow_dir [file join [file dirname [info script]] .. flow]
 # The timing model would count the driving cell of the clock port into every
 # arc (about 25 ps), while the parent's own cells drive these pins. The views
 # are therefore written from copies of the functional SDC without the
-# set_driving_cell lines.
-set common_copy $views_dir/common_no_driver.sdc
-set func_copy $views_dir/func_no_driver.sdc
-set input [open constraints/common.sdc]
-set text [regsub -all -line {^set_driving_cell .*$} [read $input] {}]
-close $input
-set output [open $common_copy w]
-puts $output $text
-close $output
-set input [open $::env(SDC_FUNC)]
-set text [string map [list constraints/common.sdc $common_copy] [read $input]]
-close $input
-set output [open $func_copy w]
-puts $output $text
-close $output
-set ::env(SDC_FUNC) $func_copy
+# set_driving_cell lines. A mode file may source other project files, each of
+# which gets its own copy, to any depth, and the source lines are pointed at
+# the copies.
+proc copy_without_drivers {path views_dir {sourced_by {}}} {
+  if {$path in $sourced_by} {
+    error "$path sources itself through [join $sourced_by { and }]"
+  }
+  set input [open $path]
+  set text [regsub -all -line {^\s*set_driving_cell .*$} [read $input] {}]
+  close $input
+
+  set lines {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\s*source\s+)(constraints/[^/\s]+\.sdc)\s*$} $line -> command sourced]} {
+      set line $command[copy_without_drivers $sourced $views_dir [concat $sourced_by [list $path]]]
+    } elseif {[regexp {^\s*source\s.*constraints/} $line]} {
+      error "$path: cannot point '$line' at a copy"
+    }
+    lappend lines $line
+  }
+
+  set copy $views_dir/[file rootname [file tail $path]]_no_driver.sdc
+  set output [open $copy w]
+  puts $output [join $lines "\n"]
+  close $output
+  return $copy
+}
+
+set ::env(SDC_FUNC) [copy_without_drivers $::env(SDC_FUNC) $views_dir]
 
 # One corner a session. With several loaded, every model gets the slow
 # corner's clock-to-output, which hides hold misses at the parent.
