@@ -17,9 +17,11 @@ TOP := lucuma_hhd
 BENCH_TOP := lucuma_hhd_tb
 
 # Configuration
-# CONFIG names the sign-off configuration: lucuma_hhd is release 1.0 and
-# lucuma_hhd_levels8 the eight-level derivative. Each has its own design
-# description, build folder and floorplan settings. The level count is
+# CONFIG names the sign-off configuration: lucuma_hhd is release 1.0,
+# lucuma_hhd_levels8 the eight-level derivative (1.1), lucuma_hhd_eco1 the
+# statistics-clear ECO (1.0.1) and lucuma_hhd_1500 its 1.5 GHz speed grade
+# (1.2). Each has its own design description, build folder and floorplan
+# settings. The level count is
 # defined once, in the design description, and reaches synthesis, the
 # simulator, lint and equivalence as Verilog defines.
 CONFIG ?= lucuma_hhd

@@ -14,9 +14,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $core_m5_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $core_m6_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $core_m7_pitch -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 0.9
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
@@ -41,7 +41,7 @@ define_pdn_grid -name counters -macro -cells $counter_master -voltage_domains CO
   -halo [list $strap_halo $strap_halo $strap_halo $strap_halo]
 add_pdn_stripe -grid counters -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.652 \
   -number_of_straps 7
-add_pdn_stripe -grid counters -layer M7 -width 0.544 -spacing 0.096 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid counters -layer M7 -width 0.544 -spacing 0.096 -pitch $counter_m7_pitch -offset 1.08
 add_pdn_connect -grid counters -layers {M4 M5}
 add_pdn_connect -grid counters -layers {M5 M6}
 add_pdn_connect -grid counters -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -64,6 +64,14 @@ set west_pin_layer M4
 set tap_distance 25
 set tap_reach 30.0
 
+# Power grid below M8
+# Strap pitches of the core grid and the counter macros' M7 straps. M8 and M9
+# are fixed by the block's supply pins.
+set core_m5_pitch 5.4
+set core_m6_pitch 5.4
+set core_m7_pitch 10.8
+set counter_m7_pitch 4.32
+
 # Scan
 set scan_chains 16
 set cfg_chain 15
