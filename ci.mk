@@ -45,21 +45,23 @@ early: $(PNR_DIR)/4_place.def
 layout-checks: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/layout -j $(THREADS)
 
-# Landing checks of every configuration in four lanes side by side: a layout
-# lane for each release, an ECO lane and a function lane. A layout lane runs the
-# flow, which is pinned at eight threads, and the checks of the routed layout.
-# The function lane runs the sign-off command's function checks and the
-# simulations of the RTL, and needs nothing that the layout lanes build. Every
-# step runs, its output goes to its own log, and the summary counts them.
+# Landing checks of every configuration in five lanes side by side: a layout
+# lane for each release, an ECO lane, a lane for the speed grade and a function
+# lane. A layout lane runs the flow, which is pinned at eight threads, and the
+# checks of the routed layout. The function lane runs the sign-off command's
+# function checks and the simulations of the RTL, and needs nothing that the
+# layout lanes build. Every step runs, its output goes to its own log, and the
+# summary counts them.
 #
-# The derivative's lane leaves the sign-off command's constrained, exceptions
-# and sdc checks to its early run on the placed design, because on the routed
-# layout they take about 20 minutes at eight levels. Both layouts are routed
-# and checked for macros, supplies, routing and slack.
+# The sign-off command's constrained, exceptions and sdc checks take about 20
+# minutes on a routed layout, so only the speed grade, the configuration being
+# closed, runs them there. Releases 1.0 and 1.1 take them from their early run
+# on the placed design, and make signoff runs them on every routed layout.
+# Every release is routed and checked for macros, supplies, routing and slack.
 CI_CONFIGS := lucuma_hhd lucuma_hhd_levels8
 CI_LAYOUT_STEPS := finish gds check-floorplan check-floorplan-fails early layout-checks \
 	check-scan check-scan-fails check-reset-netlist check-targets check-targets-fails equiv-layout
-CI_LAYOUT_CHECKS_lucuma_hhd := $(LAYOUT_CHECKS)
+CI_LAYOUT_CHECKS_lucuma_hhd := macros,grid,routing,slack
 CI_LAYOUT_CHECKS_lucuma_hhd_levels8 := macros,grid,routing,slack
 CI_FUNCTION_STEPS := function check-reset-rtl check-reset-fails check-levels-fails
 
@@ -71,9 +73,19 @@ CI_FUNCTION_STEPS := function check-reset-rtl check-reset-fails check-levels-fai
 # lane.
 CI_ECO_CONFIG := lucuma_hhd_eco1
 CI_ROUTE_STEPS := finish gds
-CI_ECO_STEPS := finish gds layout-checks equiv-layout-pair equiv-release-differs
+CI_ECO_STEPS := gds layout-checks equiv-layout-pair equiv-release-differs
 CI_LAYOUT_CHECKS_lucuma_hhd_eco1 := routing,slack
 CI_FUNCTION_CHECKS_lucuma_hhd_eco1 := lock,design,bench
+
+# The speed grade places its pins from release 1.0.1's LEF, so its lane starts
+# once the ECO stage and that LEF stand. It runs the whole flow, the router,
+# slack and constraint checks of the routed layout, the early run, the drop-in
+# check and the proof of the routed netlist against the patched RTL. Its
+# function checks are lock, design and bench.
+CI_GRADE_CONFIG := lucuma_hhd_1500
+CI_GRADE_STEPS := finish gds early layout-checks check-drop-in check-drop-in-fails check-targets equiv-layout
+CI_LAYOUT_CHECKS_lucuma_hhd_1500 := constrained,exceptions,sdc,macros,grid,routing,slack
+CI_FUNCTION_CHECKS_lucuma_hhd_1500 := lock,design,bench
 CI_DIR := build/ci
 CI_LOG := $(CI_DIR)/summary.txt
 CI_THREADS ?= 4
@@ -93,15 +105,22 @@ ci_lane = for config in $(1); do \
 	    done; \
 	done
 
-.PHONY: ci-function-lane ci-route-lucuma_hhd ci-eco-lane $(CI_CONFIGS:%=ci-layout-lane-%)
+.PHONY: ci-function-lane ci-route-lucuma_hhd ci-route-eco ci-eco-lane ci-grade-lane $(CI_CONFIGS:%=ci-layout-lane-%)
 ci-route-lucuma_hhd:
 	$(call ci_lane,lucuma_hhd,$(CI_ROUTE_STEPS))
 
 ci-layout-lane-lucuma_hhd: ci-route-lucuma_hhd
 	$(call ci_lane,lucuma_hhd,$(filter-out $(CI_ROUTE_STEPS),$(CI_LAYOUT_STEPS)),LAYOUT_CHECKS=$(CI_LAYOUT_CHECKS_lucuma_hhd))
 
-ci-eco-lane: ci-route-lucuma_hhd
+# The ECO stage and release 1.0.1's LEF, which the grade's floorplan reads
+ci-route-eco: ci-route-lucuma_hhd
+	$(call ci_lane,$(CI_ECO_CONFIG),finish views)
+
+ci-eco-lane: ci-route-eco
 	$(call ci_lane,$(CI_ECO_CONFIG),$(CI_ECO_STEPS),LAYOUT_CHECKS=$(CI_LAYOUT_CHECKS_$(CI_ECO_CONFIG)))
+
+ci-grade-lane: ci-route-eco
+	$(call ci_lane,$(CI_GRADE_CONFIG),$(CI_GRADE_STEPS),LAYOUT_CHECKS=$(CI_LAYOUT_CHECKS_$(CI_GRADE_CONFIG)))
 
 ci-layout-lane-lucuma_hhd_levels8:
 	$(call ci_lane,lucuma_hhd_levels8,$(CI_LAYOUT_STEPS),LAYOUT_CHECKS=$(CI_LAYOUT_CHECKS_lucuma_hhd_levels8))
@@ -109,13 +128,14 @@ ci-layout-lane-lucuma_hhd_levels8:
 ci-function-lane:
 	$(call ci_lane,$(CI_CONFIGS),$(CI_FUNCTION_STEPS))
 	$(call ci_lane,$(CI_ECO_CONFIG),function,FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS_$(CI_ECO_CONFIG)))
+	$(call ci_lane,$(CI_GRADE_CONFIG),function,FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS_$(CI_GRADE_CONFIG)))
 
 ci:
 	mkdir -p "$$(readlink -m build)" $(CI_DIR)
 	: > $(CI_LOG)
 	start=$$(date +%s); \
 	$(MAKE) --no-print-directory CONFIG=$(CI_ECO_CONFIG) sources > $(CI_DIR)/sources.log 2>&1 || { cat $(CI_DIR)/sources.log; exit 1; }; \
-	$(MAKE) --no-print-directory -j 4 $(CI_CONFIGS:%=ci-layout-lane-%) ci-eco-lane ci-function-lane || true; \
+	$(MAKE) --no-print-directory -j 5 $(CI_CONFIGS:%=ci-layout-lane-%) ci-eco-lane ci-grade-lane ci-function-lane || true; \
 	echo "CI time $$(( $$(date +%s) - start )) s" | tee -a $(CI_LOG)
 	sort -k2,2 -s $(CI_LOG) | grep -E '^(PASS|FAIL)'
 	passed=$$(grep -c '^PASS' $(CI_LOG) || true); \
