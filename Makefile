@@ -241,8 +241,13 @@ $(SCAN_ORDER): $(PNR_DIR)/6_final.odb scripts/scan_order.tcl scripts/scan_trace.
 	    || { grep -E '^(FAIL|scan_order)' $(LOGS)/scan_order.log; tail -3 $(LOGS)/scan_order.log; exit 1; }
 	grep -E '^(FAIL|scan_order)' $(LOGS)/scan_order.log
 
-.PHONY: handoff
-handoff: $(PNR_DIR)/6_final.gds views check-views $(SCAN_ORDER)
+# The set is written before its views are checked, so that a view check that
+# fails still leaves the set to read beside the failure. make handoff fails
+# with the check.
+.PHONY: handoff handoff-set
+handoff: handoff-set check-views
+
+handoff-set: $(PNR_DIR)/6_final.gds views $(SCAN_ORDER)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(SCAN_ORDER) $(HANDOFF_DIR)/
 	cp $(PNR_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds

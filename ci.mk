@@ -145,9 +145,15 @@ ci:
 
 # Whole sign-off from a clean checkout: every stage to GDS, the hand-off set
 # with its checks, the project's own checks, then the sign-off command.
-# SIGNOFF_ARGS takes --record or --release.
+# SIGNOFF_ARGS takes --record or --release. The own checks run to the end
+# even where one fails, and the sign-off command runs after them in any case,
+# so that one run gives every verdict; the target fails if anything failed.
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
-signoff: handoff check-floorplan checks
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(CONFIG) $(SIGNOFF_ARGS)
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory -k handoff check-floorplan checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: an own check or the sign-off command failed"; fi; \
+	exit $$status
