@@ -27,6 +27,12 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 
+# Power
+# The design description is release 1.0.1's, whose bench runs clk at 735 ps.
+# The workload that gives the activity runs it at the grade's period.
+[power]
+workload = "test=workload +period_ns=0.666"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
