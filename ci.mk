@@ -45,9 +45,9 @@ early: $(PNR_DIR)/4_place.def
 layout-checks: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/layout -j $(THREADS)
 
-# Landing checks of every configuration in five lanes side by side: a layout
-# lane for each release, an ECO lane, a lane for the speed grade and a function
-# lane. A layout lane runs the flow, which is pinned at eight threads, and the
+# Landing checks of every configuration in six lanes side by side: a layout
+# lane for each release, an ECO lane, two lanes for the speed grade and a
+# function lane. A layout lane runs the flow, which is pinned at eight threads, and the
 # checks of the routed layout. The function lane runs the sign-off command's
 # function checks and the simulations of the RTL, and needs nothing that the
 # layout lanes build. Every step runs, its output goes to its own log, and the
@@ -77,13 +77,14 @@ CI_ECO_STEPS := gds layout-checks equiv-layout-pair equiv-release-differs
 CI_LAYOUT_CHECKS_lucuma_hhd_eco1 := routing,slack
 CI_FUNCTION_CHECKS_lucuma_hhd_eco1 := lock,design,bench
 
-# The speed grade places its pins from release 1.0.1's LEF, so its lane starts
-# once the ECO stage and that LEF stand. It runs the whole flow, the router,
-# slack and constraint checks of the routed layout, the early run, the drop-in
-# check and the proof of the routed netlist against the patched RTL. Its
-# function checks are lock, design and bench.
+# The speed grade places its pins from release 1.0.1's LEF, so its lanes start
+# once the ECO stage and that LEF stand. One runs the whole flow and then the
+# router, slack and constraint checks of the routed layout; beside those
+# checks a second lane runs the early run, the drop-in and SLVT checks and the
+# proof of the routed netlist against the patched RTL. Its function checks are
+# lock, design and bench.
 CI_GRADE_CONFIG := lucuma_hhd_1500
-CI_GRADE_STEPS := finish gds early layout-checks check-drop-in check-drop-in-fails check-targets equiv-layout
+CI_GRADE_STEPS := early check-drop-in check-drop-in-fails check-targets equiv-layout
 CI_LAYOUT_CHECKS_lucuma_hhd_1500 := constrained,exceptions,sdc,macros,grid,routing,slack
 CI_FUNCTION_CHECKS_lucuma_hhd_1500 := lock,design,bench
 CI_DIR := build/ci
@@ -105,7 +106,7 @@ ci_lane = for config in $(1); do \
 	    done; \
 	done
 
-.PHONY: ci-function-lane ci-route-lucuma_hhd ci-route-eco ci-eco-lane ci-grade-lane $(CI_CONFIGS:%=ci-layout-lane-%)
+.PHONY: ci-function-lane ci-route-lucuma_hhd ci-route-eco ci-eco-lane ci-route-grade ci-grade-layout-lane ci-grade-lane $(CI_CONFIGS:%=ci-layout-lane-%)
 ci-route-lucuma_hhd:
 	$(call ci_lane,lucuma_hhd,$(CI_ROUTE_STEPS))
 
@@ -119,8 +120,14 @@ ci-route-eco: ci-route-lucuma_hhd
 ci-eco-lane: ci-route-eco
 	$(call ci_lane,$(CI_ECO_CONFIG),$(CI_ECO_STEPS),LAYOUT_CHECKS=$(CI_LAYOUT_CHECKS_$(CI_ECO_CONFIG)))
 
-ci-grade-lane: ci-route-eco
-	$(call ci_lane,$(CI_GRADE_CONFIG),$(CI_GRADE_STEPS),LAYOUT_CHECKS=$(CI_LAYOUT_CHECKS_$(CI_GRADE_CONFIG)))
+ci-route-grade: ci-route-eco
+	$(call ci_lane,$(CI_GRADE_CONFIG),$(CI_ROUTE_STEPS))
+
+ci-grade-layout-lane: ci-route-grade
+	$(call ci_lane,$(CI_GRADE_CONFIG),layout-checks,LAYOUT_CHECKS=$(CI_LAYOUT_CHECKS_$(CI_GRADE_CONFIG)))
+
+ci-grade-lane: ci-route-grade
+	$(call ci_lane,$(CI_GRADE_CONFIG),$(CI_GRADE_STEPS))
 
 ci-layout-lane-lucuma_hhd_levels8:
 	$(call ci_lane,lucuma_hhd_levels8,$(CI_LAYOUT_STEPS),LAYOUT_CHECKS=$(CI_LAYOUT_CHECKS_lucuma_hhd_levels8))
@@ -135,7 +142,8 @@ ci:
 	: > $(CI_LOG)
 	start=$$(date +%s); \
 	$(MAKE) --no-print-directory CONFIG=$(CI_ECO_CONFIG) sources > $(CI_DIR)/sources.log 2>&1 || { cat $(CI_DIR)/sources.log; exit 1; }; \
-	$(MAKE) --no-print-directory -j 5 $(CI_CONFIGS:%=ci-layout-lane-%) ci-eco-lane ci-grade-lane ci-function-lane || true; \
+	$(MAKE) --no-print-directory -j 6 $(CI_CONFIGS:%=ci-layout-lane-%) ci-eco-lane ci-grade-layout-lane ci-grade-lane \
+	    ci-function-lane || true; \
 	echo "CI time $$(( $$(date +%s) - start )) s" | tee -a $(CI_LOG)
 	sort -k2,2 -s $(CI_LOG) | grep -E '^(PASS|FAIL)'
 	passed=$$(grep -c '^PASS' $(CI_LOG) || true); \
