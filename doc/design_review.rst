@@ -259,3 +259,63 @@ others the findings of that reading.
      - The specification tells the host to take differences of successive
        reads and to clear only to start a new count.
      - none needed
+
+Release 1.2: the 1.5 GHz speed grade
+------------------------------------
+
+The speed grade was read against the requirements, the design plan with its
+section on the grade, the grade's limits and the project as built, and its
+budgets were recomputed at 666 ps. The path-class slacks before any work, the
+port budgets, the first use of a crossing value and the SLVT share were found
+sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - The chip grid, about 34 mOhm per rail, was given 1.5% for 218.8 mW.
+       At the grade's 241.5 mW it drops 1.66% and the block's released grid
+       about 1.64%, 3.30% on VDD and 3.24% on VSS in all, while the grade's
+       limits still allowed the block 3%.
+     - high
+     - The chip grid stays as built for release 1.0, so the block keeps 1.3%
+       per rail up to 245 mW, locked in the grade's limits. The grid below M8
+       is redesigned for it.
+     - sign-off ``ir`` of the grade; the sum of both drops in the integration
+       notes
+   * - SG-2
+     - The floorplan spread the 114 west pins up to the macro band less its
+       halo, so a changed band or halo moved 113 of them. The die-area goal
+       passed a die of 240.00 x 142.17 um, and a clock tree 34 ps shorter
+       would shift every port against a chip tree balanced for release 1.0.1.
+     - high
+     - Every signal pin is placed from release 1.0.1's LEF, and the grade's
+       LEF is compared with it in size, pin shapes and supply ports. The
+       integration notes give the insertion delay at SS and FF beside
+       release 1.0.1's.
+     - ``check-drop-in`` and ``check-drop-in-fails``; insertion figures in
+       the integration notes
+   * - SG-3
+     - Correcting the router's port-budget reference register (3.5 ps off
+       the FF mean at six levels, 11.8 ps at eight) was counted as setup
+       slack. Sign-off already picks its reference with parasitics loaded, so
+       the correction moves sign-off's setup by nothing, and in the router it
+       takes about 3 ps of hold credit from each ``clk`` input.
+     - low
+     - Listed as a correlation fix between the router and sign-off, not as a
+       means to close 666 ps.
+     - router and sign-off port-path figures side by side in the grade's run
+       record
+   * - SG-4
+     - The reset pins stayed bounded at 735 ps, so at 666 ps a 700 ps reset
+       wire passes yet takes 1.05 core periods.
+     - low
+     - The reset bound and the crossing bounds take the core period from its
+       one definition.
+     - sign-off ``sdc`` and ``exceptions`` checks of the grade

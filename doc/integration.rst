@@ -169,7 +169,8 @@ core           ``clk``       735 ps      10 ns       25 / 8 ps
 configuration  ``cfg_clk``   5 ns        10 ns       150 / 8 ps
 =============  ============  ==========  ==========  =======================
 
-The two clocks are asynchronous to each other. Only the register port crosses
+Release 1.2 runs the core clock at 666 ps and keeps everything else in this
+table. The two clocks are asynchronous to each other. Only the register port crosses
 between them, through two-flop synchronizers on request and acknowledge, with
 address, write data and read data held by the handshake. The chip needs no
 relation between the clocks. In shift mode both clocks run at 100 MHz, with the 150 ps
@@ -195,7 +196,8 @@ The constraints are in ``constraints/``, one file per mode with a common part:
    * - Mode
      - Contents
    * - ``func``
-     - ``clk`` at 735 ps and ``cfg_clk`` at 5 ns with their uncertainties,
+     - ``clk`` at the core period (735 ps, 666 ps in release 1.2) and
+       ``cfg_clk`` at 5 ns with their uncertainties,
        ``scan_en`` held at 0, the common part, and nominal 100 ps delays on the scan ports
    * - ``shift``
      - both clocks at 10 ns with 150 ps setup uncertainty, ``scan_en`` held at 1,
@@ -204,6 +206,10 @@ The constraints are in ``constraints/``, one file per mode with a common part:
    * - common
      - BUFx2 LVT driver and 5 fF load on every port, the port budgets above, and
        the exceptions and derates below
+   * - period
+     - the core period, ``core_period``: 735 ps in ``period.sdc``, unless a
+       mode file of release 1.2 has set 666 ps from ``period_1500.sdc``
+       first (``func_1500.sdc``, ``shift_1500.sdc``)
 
 Every exception has its reason:
 
@@ -213,14 +219,15 @@ Every exception has its reason:
 
    * - Exception
      - Reason
-   * - ``set_max_delay -ignore_clock_latency 735`` from ``rst_n`` and ``cfg_rst_n``
+   * - ``set_max_delay -ignore_clock_latency`` of one core period from
+       ``rst_n`` and ``cfg_rst_n``
      - The reset pins reach only the first flop of their synchronizers. The
        bound keeps a reset edge within one core period of the pin.
    * - ``set_false_path -hold`` from ``rst_n`` and ``cfg_rst_n``
      - A reset edge can come at any time relative to either clock, and the
        synchronizer absorbs it.
-   * - ``set_max_delay -ignore_clock_latency 735`` between ``cfg_clk`` and ``clk``,
-       both ways
+   * - ``set_max_delay -ignore_clock_latency`` of one core period between
+       ``cfg_clk`` and ``clk``, both ways
      - A crossing value is first used at least two periods of the capturing
        clock after its launch, so one core period (the shorter period) bounds
        it with a period to spare for the first synchronizer flop.
@@ -449,3 +456,74 @@ The chip must verify these again with the new views:
 
 The block's power and drop change by the new cells alone. The figures of
 release 1.0.1's sign-off run are in the README.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.0.1 for a core clock of 666 ps (1.5 GHz): the same
+function, ports, register map and pin order, synthesized and laid out anew
+(``make CONFIG=lucuma_hhd_1500``). Its hand-off set comes from ``make handoff
+CONFIG=lucuma_hhd_1500`` into ``build/grade1500/handoff`` and replaces release
+1.0.1's in the chip. Its constraints are the mode files ``func_1500.sdc`` and
+``shift_1500.sdc``, which set the core period and read the shared files.
+
+It drops into release 1.0.1's place. The die, every signal pin's layer and
+rectangle, and the VDD and VSS pins with their M8 and M9 straps are release
+1.0.1's, and the grade's LEF is compared with release 1.0.1's for size, pin
+names, every signal pin shape and the supply ports on every build
+(``make check-drop-in``). Inside the outline the placement, the clock tree,
+the grid below M8 and the cell mix are new.
+
+=========================================  =====================  =====================
+Item                                       Release 1.0.1 (S11)    Release 1.2 (S14)
+=========================================  =====================  =====================
+Core period                                735 ps                 666 ps
+Setup at SS, hold at FF                    +29.4, +4.7 ps         +27.4, +4.5 ps
+Mean clock arrival at the registers, SS    253.4 ps               280.2 ps
+Mean clock arrival at the registers, FF    154.2 ps               169.0 ps
+Clock skew at SS                           31.1 ps                33.3 ps
+Workload power                             218.8 mW               237.7 mW
+Block drop, VDD / VSS                      1.49% / 1.44%          0.76% / 0.77%
+SLVT share                                 3.0%                   8.3%
+Synthesized cells                          81,827                 82,919
+=========================================  =====================  =====================
+
+The chip must verify these again with the new views:
+
+- Chip timing at 1.5 GHz with the grade's netlist, SPEF and Liberty views.
+  The port budgets stay in absolute time (digest input 295 ps, export and
+  ``export_ready`` 370 ps, register port 2.25 ns), so the block's side of
+  every core port has 69 ps less than in release 1.0.1, and the chip's side
+  keeps what it had.
+- The clock insertion delay. The grade's tree is 26.8 ps longer than release
+  1.0.1's at SS and 14.8 ps longer at FF (mean arrival at the registers, as
+  above). The Liberty views carry it, so a chip tree balanced to them must be
+  balanced again.
+- The drop of the chip grid and the block together (below).
+- Hold at the digest input, as for release 1.0 (section Hold at the digest
+  input). The grade's worst digest hold at FF is +7.95 ps
+  (``digest_key[99]``), with the mean register arrival at FF 156.9 ps (early)
+  after the clock edge. A parent must not let the digest change earlier than
+  that mean. The block's slack covers the 6 ps flat-timing margin, so no later
+  change is asked for.
+- DRC and LVS with the new GDS, and scan patterns, which must be generated for
+  the new netlist. The chains keep their ports and clocks; the scan order list
+  comes with the hand-off set.
+
+The Liberty models were checked against the flat block at the slow and fast
+corners as for release 1.0, and every budgeted port bit agreed within 1.3 ps
+but one arc. The slow model's ``export_ready`` setup arc is 9.2 ps pessimistic
+(8.09 ps of slack against the block's 17.29 ps): the router's model writer
+times a flop whose data select takes the load enable in both polarities more
+pessimistically than the block's own timing does (run record r17). Chip timing
+with the slow model is therefore safe on this arc and 9.2 ps short of what the
+block has.
+
+The chip grid stays as built for release 1.0, about 34 mOhm per rail from the
+bumps to the block's M9 pins. At the grade's 237.7 mW, about 340 mA per rail at
+0.7 V, that grid drops about 11.6 mV (1.65%), and the block's own drop is at
+most 5.4 mV (0.77%, on VSS), so the sum is about 2.42% per rail against the
+specification's 3%. The specification keeps 1.7% for the chip grid at up to
+245 mW and 1.3% for the block, and the block's grid below M8 was redesigned to
+meet that share (design plan, Power grid at 1.3%). The power and drop rest on
+typical-only macro views and are estimates.

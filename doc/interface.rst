@@ -42,7 +42,7 @@ edge of ``clk``. The register port belongs to ``cfg_clk``.
 ================  =====  ======  ==================================================
 Port              Dir    Width   Use
 ================  =====  ======  ==================================================
-``clk``           in     1       core clock, 1.36 GHz (735 ps)
+``clk``           in     1       core clock, 1.36 GHz (735 ps); 1.5 GHz (666 ps) in release 1.2
 ``rst_n``         in     1       core reset, active low, asynchronous to everything
 ``cfg_clk``       in     1       register clock, 200 MHz, asynchronous to ``clk``
 ``cfg_rst_n``     in     1       register reset, active low
@@ -285,9 +285,9 @@ Address   Name             Acc   Contents
 0x086     MAX_LATENCY      RC    largest digest-to-tracker latency seen, in cycles
 ========  ===============  ====  ==================================================
 
-RC marks a statistic. In release 1.0.1 a write to it clears it (see Clearing
-a statistic). Releases 1.0 and 1.1 ignore a write to it, so there it is
-read-only and wraps.
+RC marks a statistic. In releases 1.0.1 and 1.2 a write to it clears it (see
+Clearing a statistic). Releases 1.0 and 1.1 ignore a write to it, so there it
+is read-only and wraps.
 
 Seed bits above ``102 + w`` and offset bits above ``w - 1`` read as zero. The
 epoch length is held between a floor of ``4 * (1 + 32 * LEVELS)`` cycles, four
@@ -333,7 +333,7 @@ not.
 Clearing a statistic
 ~~~~~~~~~~~~~~~~~~~~
 
-In release 1.0.1 a write to the address of a statistic clears that
+In releases 1.0.1 and 1.2 a write to the address of a statistic clears that
 statistic, whatever the write data. Only the addressed statistic changes.
 The other statistics, the epoch number and digest count in the export header,
 and every other register keep their values and behaviour, so a clear of
@@ -425,9 +425,9 @@ Register read during traffic                           statistics as at the cycl
 Register request during a core reset                   performed once after the reset ends
 Register request cut by a configuration reset          may or may not be performed; host repeats it
 Epoch end while an export is in progress               overrun: not exported, counted, same half reused
-Clear of a statistic and its event in one cycle        (1.0.1) the event is kept and starts the new count
-Clear of a statistic during a core reset               (1.0.1) performed once after the reset; reads zero
-Clear of a statistic cut by a configuration reset      (1.0.1) either cleared in one cycle or unchanged
+Clear of a statistic and its event in one cycle        (1.0.1, 1.2) the event is kept and starts the new count
+Clear of a statistic during a core reset               (1.0.1, 1.2) performed once after the reset; reads zero
+Clear of a statistic cut by a configuration reset      (1.0.1, 1.2) either cleared in one cycle or unchanged
 =====================================================  ==================================================
 
 Scan

@@ -1459,6 +1459,268 @@ as its own run, so the ECO keeps twelve runs. The run ``clear`` fails on
 release 1.0's RTL, on an RTL where a clear wins over its cycle's event, and
 on one where a clear of DIGESTS also clears EPOCHS.
 
+Release 1.2: the 1.5 GHz speed grade
+------------------------------------
+
+Release 1.2 is release 1.0.1 for pipelines clocked at 1.5 GHz. It keeps
+release 1.0.1's function and RTL, which is ``rtl/`` with the patches of
+``eco/eco1``, at six levels with 18 counter macros, two key-store macros and
+the statistics clear. Unlike release 1.0.1 it is not an ECO. The patched RTL is
+synthesized afresh at a core period of 666 ps and laid out from the floorplan
+on, in release 1.0.1's outline and with every signal pin where release 1.0.1
+has it. Every other target of the specification holds as written, and the
+port budgets keep their absolute values. Any make target with
+``CONFIG=lucuma_hhd_1500`` builds the grade in ``build/grade1500``, from the
+patched sources that release 1.0.1's configuration makes. Against release
+1.0.1 the grade has its own make configuration
+(``configs/lucuma_hhd_1500.mk``), flow settings
+(``flow/variants/grade1500.tcl``), mode files at 666 ps (section Constraints
+below) and sign-off configuration (``signoff/lucuma_hhd_1500.toml``, level
+``lucuma_hhd_1500``). Its limits differ from release 1.0.1's only in the core
+period and the drop per rail. The RTL, the model and the testbench stay as
+released. Releases 1.0, 1.0.1 and 1.1 must still rebuild their netlists and
+layouts byte for byte, which is why their mode files keep 735 ps as the
+default.
+
+Budgets at 666 ps
+~~~~~~~~~~~~~~~~~
+
+At 666 ps a register-to-register path has 666 - 25 = 641 ps after the setup
+uncertainty, 69 ps less than at 735 ps. The port budgets stay in absolute
+time, because the pipeline's launching flop, its output logic and the wire to
+the block do not get faster with the block's clock. The block's side of every
+core port therefore loses the whole 69 ps as well. The register port counts
+against ``cfg_clk``, which keeps its 5 ns, so its budget does not move.
+
+==============================  ================================  ================================
+Port group                      At 735 ps                         At 666 ps
+==============================  ================================  ================================
+Digest input                    735 - 295 - 25 = 415 ps           666 - 295 - 25 = 346 ps
+Export outputs                  735 - 370 - 25 = 340 ps           666 - 370 - 25 = 271 ps
+``export_ready``                735 - 370 - 25 = 340 ps           666 - 370 - 25 = 271 ps
+Register port in and out        5,000 - 2,250 - 150 = 2,600 ps    5,000 - 2,250 - 150 = 2,600 ps
+Register-port crossing bound    735 ps                            666 ps
+First use of a crossing value   at least 2 x 735 = 1,470 ps       at least 2 x 666 = 1,332 ps
+==============================  ================================  ================================
+
+The crossing bound still leaves a whole core period for the first
+synchronizer flop to settle, because the held address and data are first used
+two core periods after their launch. Into ``cfg_clk`` the read data are still
+used at least 10,000 ps after their launch.
+
+Before any work, a path class has its slack at 735 ps less 69 ps. We take
+release 1.0's sign-off run S4 (run record r09) for the paths that the ECO left
+alone, and release 1.0.1's run S11 (run record r16) for the statistic counters
+and the register port. A class that is not among a run's five worst setup
+paths has at least the fifth path's slack.
+
+======================================================  =======================  ==================
+Path class                                              Slack at 735 ps          Slack at 666 ps
+======================================================  =======================  ==================
+``export_ready`` to the export output flops             +81.8 ps (S4)            +12.8 ps
+``export_ready`` to the overrun decision (``s0_half``)  +82.4 ps (S4)            +13.4 ps
+Tracker stage 10 into 11                                +85.2 ps (S4)            +16.2 ps
+Estimator stage 9 into the trackers' stage 10           +86.4 ps (S4)            +17.4 ps
+Estimator stage 8 into 9                                +87.8 ps (S4)            +18.8 ps
+Row update loop                                         at least +87.8 ps (S4)   at least +18.8 ps
+Counter-macro read path                                 at least +87.8 ps (S4)   at least +18.8 ps
+Statistic counters, as laid out by the ECO              +29.4 ps (S11)           -39.6 ps
+Statistic counters, clear folded in by synthesis        +66.4 ps (E1, E2, est.)  -2.6 ps (est.)
+Digest input to ``s0_key``                              at least +87.8 ps (S4)   at least +18.8 ps
+Export output flops to the pins                         at least +87.8 ps (S4)   at least +18.8 ps
+Crossing, address to ``read_hold``, shift mode          +118.6 ps (S11)          +49.6 ps
+======================================================  =======================  ==================
+
+The ECO's counters are not the grade's. In release 1.0.1 the legalizer placed
+each clear gate up to a few microns from its flop, and ``key_writes[31]`` fell
+from +88.2 to +22.3 ps on the router's extraction (E1 to E3), much more than
+the gate's own delay. The grade synthesizes the clear into the next-state
+logic, so we start from release 1.0's +88.2 ps and take off the 21.8 ps that
+the clear's AND2 cost in E2. That leaves about -3 ps at 666 ps, an estimate on
+the router's extraction until the grade's first synthesis. The crossing row is
+in shift mode, where the bound is the core period too and S11 reports this path
+as the mode's worst.
+
+The ``export_ready`` path shows that the plan's estimates run high. Section
+``export_ready`` adds up 280 ps against 340 ps, which would not fit 271 ps,
+but the routed path used 258 ps in S4. The planned budgets of the row read
+path (405 ps) and the tracker loop (505 ps) are still well inside 641 ps. The
+row update loop had at least 87.8 ps at sign-off, yet its synthesis estimate
+left only 5 ps at 735 ps (section Row update loop), so we watch it in the
+grade's first synthesis.
+
+The five worst classes keep 12.8 to 18.8 ps, which a fresh synthesis and layout
+can easily lose, so we expect them and the statistic counters to need work. The
+``export_ready`` paths get a ready tree built and sized for 271 ps, with the
+output flops kept at the export pins. The tracker and estimator paths depend on
+where those units sit. In placement run R3 the worst path ran from the median
+registers across the middle of the die to a tracker, so both units are placed
+anew for the grade. The statistic counters and the cells left on critical paths
+can take SLVT within the specification's share (section VT plan). A clock tree
+with less skew than release 1.0's 31.1 ps (S4) helps every class at once. The
+RTL stays as released. If three different, well-founded attempts miss 666 ps,
+the best figure stands with the paths that limit it, and an RTL change is a
+later job.
+
+Run record r15 found that the layout picks the port budgets' reference
+register before parasitics are loaded, 3.5 ps from the mean at FF at six
+levels. Correcting it is a correlation fix between the router and sign-off,
+which already picks its reference with parasitics, so it gains no setup slack
+at sign-off and is not among the means to close 666 ps (design review, SG-3).
+
+The first layout closed without an RTL change or a change of the flow's
+timing steps (run records r17 and r18). At sign-off (run S14) the
+``export_ready`` load enable into the export flops is the worst class at
++27.4 ps, the estimator's stage 7 into 8 follows at +30.3 ps and its stage 9
+into the trackers at +34.5 ps, and the statistic counters, synthesized with
+the clear in their next-state logic, have +87.3 ps.
+
+Constraints
+~~~~~~~~~~~
+
+The core period is defined once, as ``core_period`` in
+``constraints/period.sdc``, where it is 735 ps unless a speed grade has set it
+first. The grade's mode files set it to 666 ps through
+``constraints/period_1500.sdc`` and then read the shared mode files, which
+read the common part. The core clock, the reset-pin bound and both
+register-port crossing bounds take their value from there, so no other file
+holds a core period (design review, SG-4). Shift mode runs both clocks at
+10 ns but keeps the functional core period for the reset and crossing bounds.
+
+=================================  ==============================================================
+File                               Contents
+=================================  ==============================================================
+``constraints/period.sdc``         ``core_period`` of 735 ps for releases 1.0, 1.0.1 and 1.1,
+                                   unless already set
+``constraints/period_1500.sdc``    ``core_period`` of 666 ps
+``constraints/func_1500.sdc``      the grade's period, then ``func.sdc``
+``constraints/shift_1500.sdc``     the grade's period, then ``shift.sdc``
+``constraints/func.sdc``           ``clk`` at ``core_period``, ``cfg_clk`` at 5 ns, then the common
+                                   part
+``constraints/shift.sdc``          both clocks at 10 ns, then the common part
+``constraints/common.sdc``         port budgets in absolute time, the reset-pin bound and the
+                                   crossing bounds at ``core_period``, derates
+=================================  ==============================================================
+
+Because ``period.sdc`` keeps a value that is already set, a Tcl session that
+reads the grade's mode file and then a release's keeps 666 ps for the
+release. Each session therefore reads the constraints of one configuration
+only.
+
+Drop-in
+~~~~~~~
+
+The grade must take release 1.0.1's place in the chip floorplan without a
+change to the chip. It keeps release 1.0.1's die of 232.308 x 146.88 um and
+its core from (2.16, 2.16) to (230.148, 144.72) um, which are the floorplan
+settings' defaults. Every signal pin keeps its position, layer and order, and
+the supply pins and the M8 and M9 straps keep their positions, widths and
+pitch. Inside the outline everything may change: the macro and unit
+placement, the grid below M8, the clock tree, the VT mix and the synthesis
+settings.
+
+The pins are read from release 1.0.1's LEF, which make builds with release
+1.0.1's configuration (``build/eco1/views/lucuma_hhd.lef``). After the usual
+edge placement, ``place_reference_pins`` in ``flow/floorplan.tcl`` replaces
+each signal port's pin by the layer and rectangle of the same pin in that LEF.
+It stops if a port has no pin in the LEF, if a pin there has more than one
+shape, or if a pin there has no port. The pins are not computed again from
+the macro band, because the usual placement spreads the 114 west pins from
+the core edge up to the band's bottom less its halo, and a changed band or
+halo would move 113 of them (design review, SG-2).
+
+``make check-drop-in`` compares the grade's LEF with release 1.0.1's: the macro
+size, the pin names, the shapes of every signal pin and the supply ports.
+``make check-drop-in-fails`` runs the same comparison on two LEFs that a script
+in ``tests/cases`` makes from the grade's own, one with a pin moved by a track
+and one with the same pin on M6, and passes only when both are rejected. The
+die-area goal of the limits cannot stand in for this check, since it would pass
+any die of at most 34,122 um2 (240.00 x 142.17 um, for example).
+
+Power grid at 1.3%
+~~~~~~~~~~~~~~~~~~
+
+The chip grid stays as built for release 1.0. The integration notes give it
+1.5% at the block's 218.8 mW (run S4), about 10.5 mV at 313 mA, which is about
+34 mOhm per rail from the bumps to the block's M9 pins. At 666 ps the clock
+alone raises the block's power to about 218.8 x 735 / 666 = 241.5 mW, and
+SLVT leakage and repair cells add to that, so we plan for up to 245 mW. At
+0.7 V that is 350 mA, and the chip grid then drops 350 mA x 34 mOhm = 11.9 mV,
+1.7% of the supply. The block keeps the rest of the specification's 3%, which
+is 1.3% or 9.1 mV per rail, and the grade's limits lock it. Release 1.0's grid
+gave 1.49% on VDD at 218.8 mW (S4), about 1.64% at 241.5 mW, so the sum with
+the chip grid would have come to about 3.3% (design review, SG-1).
+
+The grid below M8 is therefore redesigned for 1.3%. M8 and M9 stay as
+released, because their straps are the block's supply pins in the chip
+floorplan. The integration notes give the sum of both drops at the grade's
+measured power.
+
+The grade's first layout (run R14), on release 1.0's grid, dropped 1.55% on
+VDD and 1.57% on VSS at 238.5 mW, worst at the counter macros' clock leaf
+buffers. Those buffers start a row segment beside a macro's halo, and the
+nearest core M5 strap can fall just outside the segment, so their current
+ran up to 5.3 um along the M1 and M2 rails before it reached a via stack.
+With the rails taken as ideal, the drop moved onto the macros, spread over
+their own M4 stripes and the M5 to M7 straps above them (run record r17).
+
+The grade's grid halves four pitches and keeps every width:
+
+=========================================  ===============  ============
+Straps                                     Release 1.0      Grade
+=========================================  ===============  ============
+Core M5, 0.12 um, VDD and VSS pairs        5.4 um           2.7 um
+Core M6, 0.288 um                          5.4 um           2.7 um
+Core M7, 0.544 um                          10.8 um          5.4 um
+Counter macros' M7, 0.544 um               4.32 um          2.16 um
+M8 (1.6 um) and M9 (2.0 um)                5.4, 10.8 um     unchanged
+=========================================  ===============  ============
+
+No row segment is then more than 2.7 um of rail from a strap, and each counter
+macro's 13.9 mA has twice as many paths up to M8. A strap pair now covers
+about 12% of the width on M5, 25% on M6 and 22% on M7, and the signals kept
+enough room: detailed routing ended without a marker. The pitches are settings of the
+pdn stage, which release 1.0 keeps at its own values. Run R15 dropped 0.76% on
+VDD and 0.77% on VSS at 237.7 mW, still worst at the macro clock buffers.
+
+VT plan
+~~~~~~~
+
+The specification allows SLVT on at most 25% of the instances and LVT without
+limit. Release 1.0 uses 3.0% SLVT (S4), and so does release 1.0.1 (S11), which
+is about 2,970 of its 98,969 placed cells. A quarter of them would be about
+24,700, so the share leaves room for SLVT on the critical cells of every
+class in section Budgets at 666 ps, but not for whole units (DR-3). An SLVT
+flop loses about 5 ps of hold at FF, against release 1.0.1's worst hold of
++4.7 ps (S11). The worst hold paths of release 1.0 all end at scan inputs
+(run record r09), and a flop swapped to SLVT gets its hold repaired there.
+
+The grade maps to LVT in synthesis like release 1.0, and the layout's timing
+repair may swap any cell to SLVT, flops included. Run R15 ended with 8,403
+SLVT cells of 101,520 placed, 8.3%. Hold at FF
+came out at +4.5 ps at sign-off, and the worst hold paths still end at scan
+inputs, where the repair buffers them. The project's SLVT check holds the
+share to 25% of instances on the routed layout.
+
+Clock tree
+~~~~~~~~~~
+
+Release 1.0.1 keeps release 1.0's clock tree, with a mean insertion delay of
+253 ps and 31.1 ps of skew at SS (S4). The grade builds its own tree. Its
+insertion delay is an interface figure, because the chip times every core
+port against its own tree, balanced for release 1.0.1. A tree 34 ps shorter,
+for example from SLVT clock cells, would shift the timing of every port by as
+much. The chip is retimed at 1.5 GHz in any case and balances its tree to the
+block's Liberty model, so a different insertion is allowed but must be stated.
+The integration notes give the grade's insertion at SS and FF beside release
+1.0.1's 253 ps at SS, with the difference.
+
+The grade's tree is built by the same script as release 1.0's, with the
+macro clock leaves hung at the depth of their capture flops. Run R15's mean
+clock arrival at the registers is 280.2 ps at SS and 169.0 ps at FF, 26.8 ps
+and 14.8 ps later than release 1.0.1's 253.4 and 154.2 ps (run S11), with
+33.3 ps of skew and 12.7 ps of skew at the core port registers.
+
 Verification
 ------------
 

@@ -9,7 +9,9 @@ column. Runs R12 and later on eight levels are the derivative's, and their
 figures are recorded under ``lucuma_hhd_levels8``. Runs E1 to E3 are the
 ECO stage of release 1.0.1 on release 1.0's routed database, with WNS and
 hold from sign-off where it ran (E1 from the router), and S11 and S12 its
-sign-off, recorded under ``lucuma_hhd_eco1``.
+sign-off, recorded under ``lucuma_hhd_eco1``. Runs R14 and R15 are the first
+layouts of the 1.5 GHz grade, with WNS and hold from the sign-off command's
+slack check, and S13 to S15 its sign-off, recorded under ``lucuma_hhd_1500``.
 
 .. list-table::
    :header-rows: 1
@@ -283,6 +285,26 @@ sign-off, recorded under ``lucuma_hhd_eco1``.
      - 0
      - 16,443
      - `r16_eco1`_
+   * - R14
+     - a29ff24, release 1.2
+     - GDS, sign-off subset
+     - +30.7
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 16,452
+     - `r17_grade1500_layout`_
+   * - R15
+     - 794e8a9, release 1.2
+     - GDS, sign-off subset
+     - +27.4
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 16,561
+     - `r17_grade1500_layout`_
 
 Record `r15_digest_hold`_ ran no layout. It timed the digest inputs of S8's and
 S10's builds at FF with both extractions and both reference registers, and
@@ -304,3 +326,5 @@ found why the layout reads their hold better than sign-off.
 .. _r14_both_configurations: r14_both_configurations.rst
 .. _r15_digest_hold: r15_digest_hold.rst
 .. _r16_eco1: r16_eco1.rst
+.. _r17_grade1500_layout: r17_grade1500_layout.rst
+.. _r18_grade1500_signoff: r18_grade1500_signoff.rst

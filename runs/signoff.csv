@@ -14,6 +14,21 @@ lucuma_hhd,setup_slack_ns,0.081756
 lucuma_hhd,synth_cells,82096
 lucuma_hhd,timed_endpoints,98126
 lucuma_hhd,wire_length_um,660323
+lucuma_hhd_1500,bench_digests_per_cycle,1
+lucuma_hhd_1500,bench_update_latency_cycles,13
+lucuma_hhd_1500,cell_area_um2,16561.3
+lucuma_hhd_1500,core_area_um2,32502
+lucuma_hhd_1500,die_area_um2,34121.4
+lucuma_hhd_1500,excepted_endpoints,3724
+lucuma_hhd_1500,exceptions,8
+lucuma_hhd_1500,hold_slack_ns,0.004538
+lucuma_hhd_1500,max_delays_ns,0.666
+lucuma_hhd_1500,period_ns,0.666
+lucuma_hhd_1500,power_mw,237.735
+lucuma_hhd_1500,setup_slack_ns,0.027424
+lucuma_hhd_1500,synth_cells,82899
+lucuma_hhd_1500,timed_endpoints,98126
+lucuma_hhd_1500,wire_length_um,691133
 lucuma_hhd_eco1,bench_digests_per_cycle,1
 lucuma_hhd_eco1,bench_update_latency_cycles,13
 lucuma_hhd_eco1,cell_area_um2,16443
