@@ -305,6 +305,36 @@ slack check, and S13 to S15 its sign-off, recorded under ``lucuma_hhd_1500``.
      - 0
      - 16,561
      - `r17_grade1500_layout`_
+   * - S13
+     - bad200e, release 1.2, clean checkout
+     - whole sign-off, stopped after a failed power check
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 16,561
+     - `r18_grade1500_signoff`_
+   * - S14
+     - f86a7c9, release 1.2, clean checkout
+     - whole sign-off, PASS, recorded
+     - +27.4
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 16,561
+     - `r18_grade1500_signoff`_
+   * - S15
+     - f86a7c9, release 1.2, S14's build
+     - release sign-off, PASS
+     - +27.4
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 16,561
+     - `r18_grade1500_signoff`_
 
 Record `r15_digest_hold`_ ran no layout. It timed the digest inputs of S8's and
 S10's builds at FF with both extractions and both reference registers, and
