@@ -70,7 +70,10 @@ CI_FUNCTION_STEPS := function check-reset-rtl check-reset-fails check-levels-fai
 # the routing and slack checks of its layout, the proofs of its netlist
 # against the patched RTL, and the proof that release 1.0's netlist differs
 # from it. Its function checks are lock, design and bench, in the function
-# lane.
+# lane. Its layout checks wait for release 1.0's: with four routed-layout
+# runs of the sign-off command side by side beside the grade's early run and
+# the function lane, the machine ran out of memory and a routing check was
+# killed.
 CI_ECO_CONFIG := lucuma_hhd_eco1
 CI_ROUTE_STEPS := finish gds
 CI_ECO_STEPS := gds layout-checks equiv-layout-pair equiv-release-differs
@@ -117,7 +120,7 @@ ci-layout-lane-lucuma_hhd: ci-route-lucuma_hhd
 ci-route-eco: ci-route-lucuma_hhd
 	$(call ci_lane,$(CI_ECO_CONFIG),finish views)
 
-ci-eco-lane: ci-route-eco
+ci-eco-lane: ci-route-eco ci-layout-lane-lucuma_hhd
 	$(call ci_lane,$(CI_ECO_CONFIG),$(CI_ECO_STEPS),LAYOUT_CHECKS=$(CI_LAYOUT_CHECKS_$(CI_ECO_CONFIG)))
 
 ci-route-grade: ci-route-eco
