@@ -57,12 +57,15 @@ layout-checks: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
 # minutes on a routed layout, so only the speed grade, the configuration being
 # closed, runs them there. Releases 1.0 and 1.1 take them from their early run
 # on the placed design, and make signoff runs them on every routed layout.
-# Every release is routed and checked for macros, supplies, routing and slack.
+# Every release is routed and checked for macros and supplies. The slack and
+# routing checks take 11 to 13 GB each; with four configurations, three such
+# runs side by side came within 3 GB of the machine's 47 GB, so release 1.1
+# leaves them to make signoff, and releases 1.0, 1.0.1 and 1.2 run them here.
 CI_CONFIGS := lucuma_hhd lucuma_hhd_levels8
 CI_LAYOUT_STEPS := finish gds check-floorplan check-floorplan-fails early layout-checks \
 	check-scan check-scan-fails check-reset-netlist check-targets check-targets-fails equiv-layout
 CI_LAYOUT_CHECKS_lucuma_hhd := macros,grid,routing,slack
-CI_LAYOUT_CHECKS_lucuma_hhd_levels8 := macros,grid,routing,slack
+CI_LAYOUT_CHECKS_lucuma_hhd_levels8 := macros,grid
 CI_FUNCTION_STEPS := function check-reset-rtl check-reset-fails check-levels-fails
 
 # The ECO of release 1.0.1 runs in a lane of its own once release 1.0's lane
