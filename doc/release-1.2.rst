@@ -37,6 +37,9 @@ What changes
   at the grade's power. M8 and M9 are unchanged.
 - The clock tree, the placement and the cell mix are new. The timing repair
   uses SLVT on 8.3% of the instances.
+- The landing checks have two lanes for the grade. To keep them within
+  the machine's memory, release 1.1's slack and routing checks moved from CI
+  to ``make signoff`` (run record r18).
 
 What stays
 ----------
@@ -88,8 +91,10 @@ Known limits
   pessimistic than the block, over the view check's 2 ps tolerance. The
   router's model writer times one export flop, whose data select takes the
   load enable in both polarities, more pessimistically than the block's own
-  timing. The item stands in ``signoff/pending``, and the integration notes
-  tell the chip team. Every other port agrees within 1.3 ps.
+  timing. Swapping the cells of that flop's cone in place narrowed the
+  difference to 5.9 ps at best (run record r18), so the layout was not
+  changed for it. The item stands in ``signoff/pending``, and the integration
+  notes tell the chip team. Every other port agrees within 1.3 ps.
 - The mean clock arrival at the registers is 26.8 ps later at SS than release
   1.0.1's, and 14.8 ps later at FF. The chip's tree must be balanced to the
   grade's views again.

@@ -96,6 +96,37 @@ The record check passed 17 of 17 items against S14's figures. The release bars
 judge the sign-off command's checks; the view check's miss is the project's
 own and stays open beside them.
 
+The view check, tried again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views are written one corner a session, from mode files without
+``set_driving_cell`` (``scripts/views.tcl``). The check's miss was probed again
+on the grade's routed database of the landing-check run C1 (below), whose
+routed DEF is byte for byte S14's, in scratch sessions that wrote only the slow
+model and timed only the slow corner. The unchanged database gave the same
+figures (model 8.09, flat 17.29 ps). The rising load enable reaches the data
+input of ``export_data[96]`` in both senses: through the inverter
+``rebuffer8011`` (INVx3, LVT, eleven loads) into A1 and B1 of the OA331, which
+gives a rising D at +19.24 ps, and through the NAND2 ``_125023_`` into C1,
+which gives a falling D at +21.38 ps. Cells were swapped in place on the
+routed wires, so the parasitics stayed as extracted:
+
+==============================================  ===========  ==========  ===========
+Swap                                            Model (ps)   Flat (ps)   Difference
+==============================================  ===========  ==========  ===========
+none                                            8.09         17.29       -9.20
+``rebuffer8011`` to SLVT                        11.32        17.25       -5.93
+``rebuffer8011`` to INVx5, SLVT                 10.57        16.48       -5.91
+SLVT inverter and the OA331 at x2               7.27         17.25       -9.98
+SLVT inverter and the NAND2 at x2               9.74         17.25       -7.51
+SLVT inverter and the flop at SDFHx3            11.09        17.25       -6.16
+==============================================  ===========  ==========  ===========
+
+None brings the model within the 2 ps tolerance, and the larger cells load
+the inverter and slow the flat block's worst path. The cause stays in the
+model writer's timing of a load enable that reaches one flop in both senses;
+the layout was not changed for it, and the item stays open.
+
 Worst paths against release 1.0.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -194,3 +225,43 @@ File                                   sha256
 1.2 synthesized netlist (S14)          bba4122292288b93989636c18b323d5bc77d1493acf732837870223e0e366e1b
 1.2 routed DEF (S14, R15)              5489e3293ff11dbf271d44c6e956edc3d00dae4127b64d06963a7058a5bf1ac2
 =====================================  ==================================================================
+
+Landing checks
+--------------
+
+The landing checks gained two lanes for the grade, which start once the ECO
+stage and release 1.0.1's LEF stand: one runs the grade's flow to GDS and
+the sign-off command's macro, supply, routing, slack and constraint checks
+of the routed layout; beside it the other runs the early run, the drop-in
+check and its negative test, the SLVT check and the proof of the routed
+netlist against the patched RTL. The grade's lock, design and bench checks
+join the function lane. Each run below started from a fresh clone with an
+empty build folder and an empty ``HOME``, as ``CI=true bash .ci/run``.
+Memory is the ``used`` figure of ``free``, sampled every 10 s.
+
+==========  ========  ===============  ========  ==========================================
+Run         Commit    Steps passed     Time      Result
+==========  ========  ===============  ========  ==========================================
+C1          07de7a1   47 of 48         1,595 s   the kernel killed a routing-check process
+                                                 of the ECO lane for lack of memory
+C2          5dcb330   48 of 48         1,516 s   passed; 44.2 GB at the peak, of 47 GB
+C3          dfa0841   48 of 48         1,381 s   passed; 33.3 GB at the peak
+==========  ========  ===============  ========  ==========================================
+
+In C1, four routed-layout runs of the sign-off command stood side by side
+with the grade's early run and the function lane when the process was
+killed, 485 s in. C2 let the ECO lane's layout checks wait for release
+1.0's lane; three such runs still overlapped, and took the machine within
+3 GB of its memory. Run alone on C2's build, release 1.1's slack check took
+12.8 GB and 459 s, its routing check 10.9 GB and 414 s and its macro check
+1.7 GB and 92 s (the resident memory of each run's processes, sampled every
+5 s). C3 leaves release 1.1's slack and routing checks to ``make signoff``, and
+kept 14 GB free at its peak.
+
+The grade's lane is the longest: release 1.0's flow, the ECO stage and
+views, the grade's flow (134 to 172 s to the final database) and then its
+layout checks, of which the constraint checks take about 1,220 s.
+
+C1's build held release 1.0's routed DEF, release 1.0.1's LEF, release 1.1's
+routed DEF and the grade's synthesized netlist and routed DEF with the
+hashes in the table above.
