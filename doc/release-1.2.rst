@@ -23,6 +23,8 @@ one arc of the slow Liberty model 9.2 ps pessimistic (Known limits). That item
 stands open, so the release is not signed off by the project's own
 definition (run record r18). Releases 1.0, 1.0.1 and 1.1 rebuild their synthesized netlists and
 routed DEFs byte for byte from the same checkout (run record r18).
+Runs S16 and S17 repeated the sign-off and the release run from commit
+72f96b2, with the same verdicts, figures and hashes (run record r18).
 
 What changes
 ------------

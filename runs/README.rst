@@ -11,7 +11,7 @@ ECO stage of release 1.0.1 on release 1.0's routed database, with WNS and
 hold from sign-off where it ran (E1 from the router), and S11 and S12 its
 sign-off, recorded under ``lucuma_hhd_eco1``. Runs R14 and R15 are the first
 layouts of the 1.5 GHz grade, with WNS and hold from the sign-off command's
-slack check, and S13 to S15 its sign-off, recorded under ``lucuma_hhd_1500``.
+slack check, and S13 to S17 its sign-off, recorded under ``lucuma_hhd_1500``.
 
 .. list-table::
    :header-rows: 1
@@ -327,6 +327,26 @@ slack check, and S13 to S15 its sign-off, recorded under ``lucuma_hhd_1500``.
      - `r18_grade1500_signoff`_
    * - S15
      - f86a7c9, release 1.2, S14's build
+     - release sign-off, PASS
+     - +27.4
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 16,561
+     - `r18_grade1500_signoff`_
+   * - S16
+     - 72f96b2, release 1.2
+     - sign-off, PASS
+     - +27.4
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 16,561
+     - `r18_grade1500_signoff`_
+   * - S17
+     - 72f96b2, release 1.2, S16's build
      - release sign-off, PASS
      - +27.4
      - 0

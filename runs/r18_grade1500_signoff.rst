@@ -226,6 +226,38 @@ File                                   sha256
 1.2 routed DEF (S14, R15)              5489e3293ff11dbf271d44c6e956edc3d00dae4127b64d06963a7058a5bf1ac2
 =====================================  ==================================================================
 
+S16 and S17: from the release commit
+------------------------------------
+
+After the landing checks changed, the sign-off was repeated from a fresh
+clone of commit 72f96b2, whose build inputs are those of f86a7c9 (only the
+landing-check rules, the pending row's text and documents changed between
+them), with an empty build folder. S16 ran the same
+``make signoff CONFIG=lucuma_hhd_1500 SIGNOFF_ARGS=--record THREADS=4`` and
+took 2,379 s (39.7 minutes)::
+
+    SIGNOFF PASS lucuma_hhd_1500: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The recorded figures in ``runs/signoff.csv`` came out unchanged, and the
+grade's synthesized netlist and routed DEF had S14's hashes. The own checks
+gave the same verdicts as in S14: all passed but the view check, with the
+same figures::
+
+    FAIL  export_ready setup at slow: model 8.09, flat 17.29, difference -9.20
+
+S17 ran the release bars on S16's build::
+
+    signoff run signoff/lucuma_hhd_1500.toml --release -j 4 --out build/grade1500/signoff/release
+
+It took 2,000 s (33.3 minutes). The record check passed 17 of 17 items
+against the recorded figures, and the verdict line was S15's::
+
+    SIGNOFF PASS lucuma_hhd_1500: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+In S16's checkout, ``make finish CONFIG=lucuma_hhd_levels8`` (127 s) rebuilt
+release 1.1, and every file in the hash table above, releases 1.0, 1.0.1 and
+1.1 and the grade, came out byte for byte.
+
 Landing checks
 --------------
 
