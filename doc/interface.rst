@@ -272,7 +272,7 @@ Address   Name             Acc   Contents
                                  bit 0 is 1 while a commit is pending
 0x002     EPOCH_LENGTH     RW    staging epoch length, bits 30:0
 0x003     EPOCH_ACTIVE     RO    active epoch length
-0x004     PARAMS           RO    bits 7:0 ``LEVELS``
+0x004     PARAMS           RO    bits 7:0 ``LEVELS``, bits 15:8 the metal revision
 0x010+    SEED             RW    staging seeds and offsets, 8 words a function:
                                  address ``0x010 + 8*f + n``, with ``n`` 0 to 3 for
                                  seed bits ``32n+31`` to ``32n`` and ``n`` = 4 for the offset
@@ -293,7 +293,21 @@ Seed bits above ``102 + w`` and offset bits above ``w - 1`` read as zero. The
 epoch length is held between a floor of ``4 * (1 + 32 * LEVELS)`` cycles, four
 times an export's length, and a cap of ``2^31 - 1``. A write below the floor
 stores the floor. After a core reset the staging and active lengths
-are 1,048,576 cycles, and all seeds and offsets are zero.
+are 1,048,576 cycles (262,144 cycles, 2^18, in release 1.3.1), and all seeds
+and offsets are zero.
+
+PARAMS bits 15:8 give the metal revision of the layout: 1 in release 1.3.1
+and 0 in every earlier release. A metal-only change to a release raises it,
+so software can tell two builds on the same base masks apart. Bits 31:16
+read zero.
+
+==================  =============================  ===============  ==============
+Release             EPOCH_LENGTH and EPOCH_ACTIVE  PARAMS (6        PARAMS (8
+                    after a core reset             levels)          levels)
+==================  =============================  ===============  ==============
+1.0 to 1.3          1,048,576 (0x0010_0000)        0x0000_0006      0x0000_0008
+1.3.1               262,144 (0x0004_0000)          0x0000_0106      (not built)
+==================  =============================  ===============  ==============
 
 A write of COMMIT with bit 0 set marks the staging copy as pending. Say the
 core performs the write in cycle ``w``. The whole staging copy, epoch length
@@ -404,7 +418,11 @@ is cut by a configuration reset may or may not have been performed. The host
 repeats it after the reset.
 
 A request that the host raises in the first cycle after either reset ends is
-performed normally. A digest at the pins in the first cycle after the core
+performed normally. A read of EPOCH_LENGTH or EPOCH_ACTIVE so raised after a
+core reset returns the reset length of the table above, and after a
+configuration reset alone the value that the register held before it. A read
+of PARAMS returns the same value after either reset, and so does a request
+that was pending when the core reset ended. A digest at the pins in the first cycle after the core
 reset ends is taken if the enable bit is set, which it cannot be after a core
 reset, so the first digest is taken after the host has written CONTROL.
 
