@@ -485,7 +485,7 @@ Clock skew at SS                           31.1 ps                33.3 ps
 Workload power                             218.8 mW               237.7 mW
 Block drop, VDD / VSS                      1.49% / 1.44%          0.76% / 0.77%
 SLVT share                                 3.0%                   8.3%
-Synthesized cells                          81,827                 82,919
+Synthesized cells                          81,827                 82,899
 =========================================  =====================  =====================
 
 The chip must verify these again with the new views:

@@ -12,10 +12,12 @@ with the project's own checks as well.
 Synthesis
 ---------
 
-Synthesis at 666 ps gave 82,919 cells, 23,641 of them registers, and
-reported the clock met by 5 ps on its own layout estimate. Release 1.0.1's
-resynthesis at 735 ps had 81,827 cells (run S11), so the shorter period cost
-1,092 cells. The latest path of the estimate runs through the estimator's
+Synthesis at 666 ps gave 82,899 cells, 23,641 of them registers, and
+reported the clock met by 5 ps on its own layout estimate. Synthesis's own
+report counts 82,919 instances, because it includes the 20 macros, and the
+sign-off command's figure of S14 leaves them out. Release 1.0.1's
+resynthesis at 735 ps had 81,827 cells by the same count (run S11), so the
+shorter period cost 1,072 cells. The latest path of the estimate runs through the estimator's
 stage 9, from a sign flop into ``s9_sum``.
 
 Timing
