@@ -19,9 +19,10 @@ BENCH_TOP := lucuma_hhd_tb
 # Configuration
 # CONFIG names the sign-off configuration: lucuma_hhd is release 1.0,
 # lucuma_hhd_levels8 the eight-level derivative (1.1), lucuma_hhd_eco1 the
-# statistics-clear ECO (1.0.1) and lucuma_hhd_1500 its 1.5 GHz speed grade
-# (1.2). Each has its own design description, build folder and floorplan
-# settings. The level count is
+# statistics-clear ECO (1.0.1), lucuma_hhd_1500 its 1.5 GHz speed grade
+# (1.2), lucuma_hhd_spares the grade with spare cells (1.3) and
+# lucuma_hhd_eco2 the metal-only ECO on it (1.3.1). Each has its own design
+# description, build folder and floorplan settings. The level count is
 # defined once, in the design description, and reaches synthesis, the
 # simulator, lint and equivalence as Verilog defines.
 CONFIG ?= lucuma_hhd
@@ -79,7 +80,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 # Layout stages read these from their environment.
 export PLATFORM_DIR BUILD_DIR NETLIST SDC_FUNC SDC_SHIFT FLOW_THREADS FLOW_VARIANT
 
-.PHONY: all kit synth floorplan scan pdn place cts route finish gds views eco lint bench clean FORCE
+.PHONY: all kit synth floorplan scan pdn place spares cts route finish gds views eco lint bench clean FORCE
 all: place
 
 kit: $(KIT_READY)
@@ -88,6 +89,7 @@ floorplan: $(PNR_DIR)/1_floorplan.odb
 scan: $(PNR_DIR)/2_scan.odb
 pdn: $(PNR_DIR)/3_pdn.odb
 place: $(PNR_DIR)/4_place.odb
+spares: $(PNR_DIR)/4_spares.odb
 cts: $(PNR_DIR)/5_cts.odb
 route: $(PNR_DIR)/6_route.odb
 finish: $(PNR_DIR)/6_final.odb
@@ -113,7 +115,9 @@ $(KIT_READY): $(STAMPS)/kit.sum
 
 # Patched sources of an ECO
 ifdef ECO
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+# An ECO on a release that already carries an ECO applies that one's patches
+# first (ECO_BASE_PATCHES names its folder).
+ECO_PATCHES := $(foreach folder,$(ECO_BASE_PATCHES) eco/$(ECO),$(sort $(wildcard $(folder)/*.patch)))
 
 $(STAMPS)/sources.sum: FORCE | $(STAMPS)
 	@scripts/stamp.sh $@ $(ECO_PATCHES) $(RELEASE_RTL) model/hhd_model_pkg.sv tb/lucuma_hhd_tb.sv
@@ -151,7 +155,7 @@ $(NETLIST) $(SYNTH_DIR)/report.txt &: $(STAMPS)/synth.sum | $(SYNTH_DIR) $(LOGS)
 # Layout
 # Every stage also depends on the shared flow scripts, such as settings.tcl,
 # and on the router's hooks.
-FLOW_STAGES := floorplan scan_swap pdn place cts route finish eco eco1
+FLOW_STAGES := floorplan scan_swap pdn place spares cts route finish eco eco1 eco2
 FLOW_SHARED = $(filter-out $(FLOW_STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl)) $(wildcard $(PNR_HOOKS)/*.tcl) \
 	$(FLOW_VARIANT)
 
@@ -180,6 +184,20 @@ reference-lef:
 
 $(REFERENCE_LEF): reference-lef
 	@:
+
+# The drop-in check compares the LEF with DROP_IN_LEF, by default the pin
+# reference itself. A later release of the same pins may stand in, made by
+# its own build.
+DROP_IN_CONFIG ?= $(REFERENCE_CONFIG)
+DROP_IN_LEF ?= $(REFERENCE_LEF)
+ifneq ($(DROP_IN_CONFIG),$(REFERENCE_CONFIG))
+.PHONY: drop-in-lef
+drop-in-lef:
+	env -u PIN_REFERENCE_LEF $(MAKE) --no-print-directory CONFIG=$(DROP_IN_CONFIG) $(DROP_IN_LEF)
+
+$(DROP_IN_LEF): drop-in-lef
+	@:
+endif
 endif
 
 ifndef ECO
@@ -187,7 +205,14 @@ $(eval $(call layout_stage,floorplan,floorplan,$(NETLIST),$(PNR_DIR)/1_floorplan
 $(eval $(call layout_stage,scan,scan_swap,$(PNR_DIR)/1_floorplan.odb,$(PNR_DIR)/2_scan.odb))
 $(eval $(call layout_stage,pdn,pdn,$(PNR_DIR)/2_scan.odb,$(PNR_DIR)/3_pdn.odb))
 $(eval $(call layout_stage,place,place,$(PNR_DIR)/3_pdn.odb,$(PNR_DIR)/4_place.odb $(PNR_DIR)/4_place.def))
+# A configuration with SPARES places its spare-cell clusters on the placed
+# design, and the tree is built on that.
+ifdef SPARES
+$(eval $(call layout_stage,spares,spares,$(PNR_DIR)/4_place.odb,$(PNR_DIR)/4_spares.odb $(PNR_DIR)/4_spares.def))
+$(eval $(call layout_stage,cts,cts,$(PNR_DIR)/4_spares.odb,$(PNR_DIR)/5_cts.odb))
+else
 $(eval $(call layout_stage,cts,cts,$(PNR_DIR)/4_place.odb,$(PNR_DIR)/5_cts.odb))
+endif
 $(eval $(call layout_stage,route,route,$(PNR_DIR)/5_cts.odb,$(PNR_DIR)/6_route.odb $(PNR_DIR)/6_groute.odb))
 $(eval $(call layout_stage,finish,finish,$(PNR_DIR)/6_route.odb,$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def \
 	$(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.sdc))

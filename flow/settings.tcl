@@ -199,6 +199,7 @@ proc run_hook {name} {
 proc report_stage_figures {stage} {
   set cells 0
   set slvt 0
+  set spares 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}
@@ -208,6 +209,9 @@ proc report_stage_figures {stage} {
     incr cells
     if {[string match *_SL [$master getName]]} {
       incr slvt
+    }
+    if {[info exists ::spare_prefix] && [string match ${::spare_prefix}* [$inst getName]]} {
+      incr spares
     }
   }
   set setup_corner [lindex [sta::corners] 0]
@@ -221,6 +225,9 @@ proc report_stage_figures {stage} {
     [total_negative_slack -min -corner [$hold_corner name]] [$hold_corner name]]
   puts [format "Stage %s: %d cells without taps and fill, %d SLVT (%.1f%%)" $stage $cells $slvt \
     [expr {100.0 * $slvt / $cells}]]
+  if {[info exists ::spare_prefix]} {
+    puts [format "Stage %s: %d of the cells are spares" $stage $spares]
+  }
   report_design_area
   report_clock_latency
   report_clock_skew

@@ -402,10 +402,19 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   incr stitched $length
 }
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[info exists spare_prefix] && [string match ${spare_prefix}* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
+}
+if {[info exists spare_prefix]} {
+  puts "NOTE  $spare_flops spare flops named $spare_prefix* are outside every chain"
 }
 if {$stitched != $scan_flops} {
   lappend chain_faults "$stitched of $scan_flops scan flops on chains"

@@ -35,8 +35,10 @@ proc result {item passed detail} {
 # SLVT share
 # Taps, fillers and decaps are left out of the count, since they carry no
 # logic and would only dilute the share.
+# Spare cells count like any other.
 set instances 0
 set slvt 0
+set spares 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
@@ -46,10 +48,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt
   }
+  if {[info exists spare_prefix] && [string match ${spare_prefix}* [$inst getName]]} {
+    incr spares
+  }
 }
 set share [expr {$instances ? 100.0 * $slvt / $instances : 100.0}]
+set spare_note [expr {[info exists spare_prefix] ? ", $spares of them spares" : ""}]
 result slvt_share [expr {$instances > 0 && $share <= $slvt_limit_pct}] \
-  [format "%d of %d instances SLVT (%.1f%%), at most %.0f%%" $slvt $instances $share $slvt_limit_pct]
+  [format "%d of %d instances SLVT (%.1f%%), at most %.0f%%%s" $slvt $instances $share $slvt_limit_pct $spare_note]
 
 if {$failures} {
   puts "check_targets: $failures failed"

@@ -50,14 +50,21 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   }
 }
 
-# Full scan: every register on exactly one chain
+# Full scan: every register on exactly one chain. Spare flops stay outside
+# every chain until a change uses them.
 set off_chain {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]} {
-    if {![dict exists $on_chain $inst]} {
+    if {[info exists spare_prefix] && [string match ${spare_prefix}* [$inst getName]]} {
+      incr spare_flops
+    } elseif {![dict exists $on_chain $inst]} {
       lappend off_chain [$inst getName]
     }
   }
+}
+if {[info exists spare_prefix]} {
+  puts "NOTE  $spare_flops spare flops named $spare_prefix* are outside every chain"
 }
 if {[llength $off_chain]} {
   incr failures

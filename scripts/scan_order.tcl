@@ -62,12 +62,23 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   lappend records "end $index scan_out\[$index\] $length [expr {[dict get $chain inversions] % 2}]"
 }
 
-# Every register on exactly one chain
+# Every register on exactly one chain, spare flops aside
 set off_chain {}
+set spare_flops 0
+set spare_records {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]] && ![dict exists $on_chain $inst]} {
+  if {![regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[info exists spare_prefix] && [string match ${spare_prefix}* [$inst getName]]} {
+    incr spare_flops
+    lappend spare_records "spare [$inst getName] [[$inst getMaster] getName]"
+  } elseif {![dict exists $on_chain $inst]} {
     lappend off_chain [$inst getName]
   }
+}
+if {[info exists spare_prefix]} {
+  puts "scan_order: $spare_flops spare flops named $spare_prefix* are outside every chain"
 }
 if {[llength $off_chain]} {
   incr failures
@@ -89,7 +100,10 @@ puts $output "# end CHAIN SCAN_OUT LENGTH INVERTED"
 puts $output "# Position 1 is the flop next to scan_in, and instance names are as in the DEF."
 puts $output "# INVERTED is 1 where a bit that the flop takes from SI reaches scan_out"
 puts $output "# inverted. On an end record it is the same for a bit entering at scan_in."
-puts $output [join $records "\n"]
+if {[llength $spare_records]} {
+  puts $output "# spare INSTANCE MASTER: a spare flop, outside every chain, clocked by $core_clock"
+}
+puts $output [join [concat $records $spare_records] "\n"]
 close $output
 puts "scan_order: [llength $records] records in $order_file"
 exit 0
