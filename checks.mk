@@ -41,7 +41,8 @@ EQUIV_LAYOUT := $(if $(ECO),equiv-layout-pair,equiv-layout)
 
 checks: check-scan check-scan-fails check-scan-order-fails check-reset check-reset-fails \
 	check-targets check-targets-fails check-views check-views-fails equiv-synth $(EQUIV_LAYOUT) check-levels-fails \
-	$(if $(ECO),equiv-release-differs) $(if $(REFERENCE_CONFIG),check-drop-in check-drop-in-fails)
+	$(if $(ECO),equiv-release-differs) $(if $(REFERENCE_CONFIG),check-drop-in check-drop-in-fails) \
+	$(if $(ECO_BENCH_TESTS),check-bench-release-fails)
 
 # Netlist of the layout
 $(LAYOUT_NETLIST): $(LAYOUT_DEF) scripts/write_netlist.tcl
@@ -192,8 +193,8 @@ DROP_IN_DIR := $(CHECKS_DIR)/drop_in
 # The pin that tests/cases/move_lef_pin.py changes
 MOVED_PIN := digest_key[17]
 
-check-drop-in: $(VIEWS_DIR)/$(TOP).lef $(REFERENCE_LEF)
-	$(PYTHON) scripts/check_drop_in.py $(VIEWS_DIR)/$(TOP).lef $(REFERENCE_LEF)
+check-drop-in: $(VIEWS_DIR)/$(TOP).lef $(DROP_IN_LEF)
+	$(PYTHON) scripts/check_drop_in.py $(VIEWS_DIR)/$(TOP).lef $(DROP_IN_LEF)
 
 # One pin moved a track, and the same pin on M6
 check-drop-in-fails: check-drop-in
@@ -201,7 +202,7 @@ check-drop-in-fails: check-drop-in
 	for case in moved:rectangle layer:layers; do \
 	    mode=$${case%%:*}; \
 	    $(PYTHON) tests/cases/move_lef_pin.py $$mode $(VIEWS_DIR)/$(TOP).lef $(DROP_IN_DIR)/$$mode.lef; \
-	    if $(PYTHON) scripts/check_drop_in.py $(DROP_IN_DIR)/$$mode.lef $(REFERENCE_LEF) \
+	    if $(PYTHON) scripts/check_drop_in.py $(DROP_IN_DIR)/$$mode.lef $(DROP_IN_LEF) \
 	            > $(DROP_IN_DIR)/$$mode.log; then \
 	        echo "drop-in check passed a LEF with one pin $$mode"; exit 1; \
 	    fi; \
@@ -247,4 +248,24 @@ $(RELEASE_NETLIST): $(BASE_PNR_DIR)/6_final.def scripts/write_netlist.tcl
 .PHONY: equiv-release-differs
 equiv-release-differs: $(RELEASE_NETLIST) $(LAYOUT_NETLIST)
 	$(equiv_environment) $(EQUIV_CHECK) --differs --golden $(LAYOUT_NETLIST) $(CHECKS_DIR)/equiv/release $(RELEASE_NETLIST)
+
+# The ECO's own bench runs (ECO_BENCH_TESTS) must fail on the released
+# layout's netlist, with the patched testbench and model, in gate-level
+# simulation. Each run must end in a mismatch, not in a crash or a time-out.
+ifdef ECO_BENCH_TESTS
+BENCH_RELEASE_DIR := $(CHECKS_DIR)/bench_release
+
+.PHONY: check-bench-release-fails
+check-bench-release-fails: $(RELEASE_NETLIST) $(CELL_MODELS) $(CLOCK_GATE_MODELS) $(RTL) $(MODEL) $(BENCH)
+	mkdir -p $(BENCH_RELEASE_DIR)
+	for test in $(ECO_BENCH_TESTS); do \
+	    if timeout 1200 $(CHECK_SIM) $(BENCH_TOP) $(NETLIST_SIM_OPTIONS) $(NETLIST_MODELS) $(RELEASE_NETLIST) \
+	            $(filter %/hhd_pkg.sv,$(RTL)) $(MODEL) $(BENCH) +test=$$test > $(BENCH_RELEASE_DIR)/$$test.log 2>&1; then \
+	        echo "bench run $$test passed on the released netlist"; exit 1; \
+	    fi; \
+	    grep -m 5 -E '^MISMATCH' $(BENCH_RELEASE_DIR)/$$test.log; \
+	    grep -E '^BENCH FAIL' $(BENCH_RELEASE_DIR)/$$test.log; \
+	done
+	echo "bench runs $(ECO_BENCH_TESTS) failed on the released netlist, as they must"
+endif
 endif
