@@ -12,32 +12,34 @@ LAYOUT_CHECKS ?= constrained,exceptions,sdc,macros,grid,routing,slack
 function: sources | $(LOGS)
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function -j $(THREADS)
 
-# Floorplan and scan targets on the placed design
+# Floorplan and scan targets on the placed design, spares included
+PLACED_DEF := $(PNR_DIR)/$(if $(SPARES),4_spares,4_place).def
+
 # An ECO keeps its release's floorplan, which the frozen check holds, so its
 # floorplan checks are the release's own.
 ifdef ECO
 check-floorplan check-floorplan-fails:
 	$(MAKE) --no-print-directory CONFIG=$(ECO_BASE_CONFIG) $@
 else
-check-floorplan: $(PNR_DIR)/4_place.def
-	openroad -exit -no_splash scripts/check_floorplan.tcl
+check-floorplan: $(PLACED_DEF)
+	CHECK_DEF=$(PLACED_DEF) openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # The same check must fail on a placed DEF with two digest pins swapped, and
 # on one whose die differs from the frozen outline.
-check-floorplan-fails: $(PNR_DIR)/4_place.def
-	python3 tests/cases/swap_digest_pins.py $(PNR_DIR)/4_place.def $(PNR_DIR)/bad_pins.def
+check-floorplan-fails: $(PLACED_DEF)
+	python3 tests/cases/swap_digest_pins.py $(PLACED_DEF) $(PNR_DIR)/bad_pins.def
 	if CHECK_DEF=$(PNR_DIR)/bad_pins.def openroad -exit -no_splash scripts/check_floorplan.tcl; then \
 	    echo "check_floorplan passed a DEF with swapped digest pins"; exit 1; \
 	fi
-	python3 tests/cases/grow_die.py $(PNR_DIR)/4_place.def $(PNR_DIR)/bad_die.def
+	python3 tests/cases/grow_die.py $(PLACED_DEF) $(PNR_DIR)/bad_die.def
 	if CHECK_DEF=$(PNR_DIR)/bad_die.def openroad -exit -no_splash scripts/check_floorplan.tcl; then \
 	    echo "check_floorplan passed a DEF with a wider die"; exit 1; \
 	fi
 endif
 
-# Constraints and taps before routing
-early: $(PNR_DIR)/4_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/4_place.def --out $(SIGNOFF_OUT)/early -j $(THREADS)
+# Constraints and taps before routing, on the placed design with its spares
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
 # The routed layout: unconstrained endpoints, constraints that match nothing,
 # illegal macros, unconnected supplies, unrouted nets, router markers and
@@ -45,54 +47,25 @@ early: $(PNR_DIR)/4_place.def
 layout-checks: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/layout -j $(THREADS)
 
-# Landing checks of every configuration in six lanes side by side: a layout
-# lane for each release, an ECO lane, two lanes for the speed grade and a
-# function lane. A layout lane runs the flow, which is pinned at eight threads, and the
-# checks of the routed layout. The function lane runs the sign-off command's
-# function checks and the simulations of the RTL, and needs nothing that the
-# layout lanes build. Every step runs, its output goes to its own log, and the
-# summary counts them.
-#
-# The sign-off command's constrained, exceptions and sdc checks take about 20
-# minutes on a routed layout, so only the speed grade, the configuration being
-# closed, runs them there. Releases 1.0 and 1.1 take them from their early run
-# on the placed design, and make signoff runs them on every routed layout.
-# Every release is routed and checked for macros and supplies. The slack and
-# routing checks take 11 to 13 GB each; with four configurations, three such
-# runs side by side came within 3 GB of the machine's 47 GB, so release 1.1
-# leaves them to make signoff, and releases 1.0, 1.0.1 and 1.2 run them here.
+# Landing checks
+# CI lays out the releases being closed, 1.3 and its metal-only ECO 1.3.1,
+# through detailed routing, and runs the function checks of every
+# configuration on the RTL. Releases 1.0, 1.0.1, 1.1 and 1.2 are signed off,
+# and make signoff rebuilds their netlists and layouts byte for byte, so their
+# layouts leave CI. Releases 1.0 and 1.0.1 are still routed here, because
+# release 1.3 takes its pins from release 1.0.1's LEF. Every step runs in one
+# of six lanes, its output goes to its own log, and the summary counts them.
 CI_CONFIGS := lucuma_hhd lucuma_hhd_levels8
-CI_LAYOUT_STEPS := finish gds check-floorplan check-floorplan-fails early layout-checks \
-	check-scan check-scan-fails check-reset-netlist check-targets check-targets-fails equiv-layout
-CI_LAYOUT_CHECKS_lucuma_hhd := macros,grid,routing,slack
-CI_LAYOUT_CHECKS_lucuma_hhd_levels8 := macros,grid
 CI_FUNCTION_STEPS := function check-reset-rtl check-reset-fails check-levels-fails
-
-# The ECO of release 1.0.1 runs in a lane of its own once release 1.0's lane
-# has routed its database: the ECO stage, which stops on any router marker,
-# the routing and slack checks of its layout, the proofs of its netlist
-# against the patched RTL, and the proof that release 1.0's netlist differs
-# from it. Its function checks are lock, design and bench, in the function
-# lane. Its layout checks wait for release 1.0's: with four routed-layout
-# runs of the sign-off command side by side beside the grade's early run and
-# the function lane, the machine ran out of memory and a routing check was
-# killed.
-CI_ECO_CONFIG := lucuma_hhd_eco1
+CI_FUNCTION_CHECKS_RELEASED := lock,design,bench
+CI_SPARES_CONFIG := lucuma_hhd_spares
+CI_ECO_CONFIG := lucuma_hhd_eco2
 CI_ROUTE_STEPS := finish gds
-CI_ECO_STEPS := gds layout-checks equiv-layout-pair equiv-release-differs
-CI_LAYOUT_CHECKS_lucuma_hhd_eco1 := routing,slack
-CI_FUNCTION_CHECKS_lucuma_hhd_eco1 := lock,design,bench
-
-# The speed grade places its pins from release 1.0.1's LEF, so its lanes start
-# once the ECO stage and that LEF stand. One runs the whole flow and then the
-# router, slack and constraint checks of the routed layout; beside those
-# checks a second lane runs the early run, the drop-in and SLVT checks and the
-# proof of the routed netlist against the patched RTL. Its function checks are
-# lock, design and bench.
-CI_GRADE_CONFIG := lucuma_hhd_1500
-CI_GRADE_STEPS := early check-drop-in check-drop-in-fails check-targets equiv-layout
-CI_LAYOUT_CHECKS_lucuma_hhd_1500 := constrained,exceptions,sdc,macros,grid,routing,slack
-CI_FUNCTION_CHECKS_lucuma_hhd_1500 := lock,design,bench
+# Router, slack and constraint checks of each routed layout
+CI_LAYOUT_CHECKS := constrained,exceptions,sdc,macros,grid,routing,slack
+CI_SPARES_STEPS := early check-floorplan check-floorplan-fails check-scan check-scan-fails check-reset-netlist \
+	check-targets check-targets-fails equiv-layout
+CI_ECO_STEPS := early equiv-synth equiv-layout-pair equiv-release-differs check-bench-release-fails
 CI_DIR := build/ci
 CI_LOG := $(CI_DIR)/summary.txt
 CI_THREADS ?= 4
@@ -112,43 +85,50 @@ ci_lane = for config in $(1); do \
 	    done; \
 	done
 
-.PHONY: ci-function-lane ci-route-lucuma_hhd ci-route-eco ci-eco-lane ci-route-grade ci-grade-layout-lane ci-grade-lane $(CI_CONFIGS:%=ci-layout-lane-%)
-ci-route-lucuma_hhd:
-	$(call ci_lane,lucuma_hhd,$(CI_ROUTE_STEPS))
+.PHONY: ci-route-base ci-route-spares ci-spares-layout-lane ci-spares-lane ci-route-eco ci-eco-layout-lane \
+	ci-eco-lane ci-function-lane
 
-ci-layout-lane-lucuma_hhd: ci-route-lucuma_hhd
-	$(call ci_lane,lucuma_hhd,$(filter-out $(CI_ROUTE_STEPS),$(CI_LAYOUT_STEPS)),LAYOUT_CHECKS=$(CI_LAYOUT_CHECKS_lucuma_hhd))
+# Release 1.0's layout, release 1.0.1's ECO on it and its LEF
+ci-route-base:
+	$(call ci_lane,lucuma_hhd,finish)
+	$(call ci_lane,lucuma_hhd_eco1,finish views)
 
-# The ECO stage and release 1.0.1's LEF, which the grade's floorplan reads
-ci-route-eco: ci-route-lucuma_hhd
-	$(call ci_lane,$(CI_ECO_CONFIG),finish views)
+ci-route-spares: ci-route-base
+	$(call ci_lane,$(CI_SPARES_CONFIG),$(CI_ROUTE_STEPS))
 
-ci-eco-lane: ci-route-eco ci-layout-lane-lucuma_hhd
-	$(call ci_lane,$(CI_ECO_CONFIG),$(CI_ECO_STEPS),LAYOUT_CHECKS=$(CI_LAYOUT_CHECKS_$(CI_ECO_CONFIG)))
+ci-spares-layout-lane: ci-route-spares
+	$(call ci_lane,$(CI_SPARES_CONFIG),layout-checks,LAYOUT_CHECKS=$(CI_LAYOUT_CHECKS))
 
-ci-route-grade: ci-route-eco
-	$(call ci_lane,$(CI_GRADE_CONFIG),$(CI_ROUTE_STEPS))
+ci-spares-lane: ci-route-spares
+	$(call ci_lane,$(CI_SPARES_CONFIG),$(CI_SPARES_STEPS))
 
-ci-grade-layout-lane: ci-route-grade
-	$(call ci_lane,$(CI_GRADE_CONFIG),layout-checks,LAYOUT_CHECKS=$(CI_LAYOUT_CHECKS_$(CI_GRADE_CONFIG)))
+# The metal-only ECO stage on release 1.3's routed database stops on any
+# router marker.
+ci-route-eco: ci-route-spares
+	$(call ci_lane,$(CI_ECO_CONFIG),$(CI_ROUTE_STEPS))
 
-ci-grade-lane: ci-route-grade
-	$(call ci_lane,$(CI_GRADE_CONFIG),$(CI_GRADE_STEPS))
+ci-eco-layout-lane: ci-route-eco
+	$(call ci_lane,$(CI_ECO_CONFIG),layout-checks,LAYOUT_CHECKS=$(CI_LAYOUT_CHECKS))
 
-ci-layout-lane-lucuma_hhd_levels8:
-	$(call ci_lane,lucuma_hhd_levels8,$(CI_LAYOUT_STEPS),LAYOUT_CHECKS=$(CI_LAYOUT_CHECKS_lucuma_hhd_levels8))
+ci-eco-lane: ci-route-eco
+	$(call ci_lane,$(CI_ECO_CONFIG),$(CI_ECO_STEPS))
 
+# Function checks on the RTL: the full set for releases 1.0 and 1.1, and
+# lock, design and bench for the ECOs and the grade's configurations
 ci-function-lane:
 	$(call ci_lane,$(CI_CONFIGS),$(CI_FUNCTION_STEPS))
-	$(call ci_lane,$(CI_ECO_CONFIG),function,FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS_$(CI_ECO_CONFIG)))
-	$(call ci_lane,$(CI_GRADE_CONFIG),function,FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS_$(CI_GRADE_CONFIG)))
+	$(call ci_lane,lucuma_hhd_eco1 lucuma_hhd_1500 $(CI_SPARES_CONFIG) $(CI_ECO_CONFIG),function,\
+	    FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS_RELEASED))
 
 ci:
 	mkdir -p "$$(readlink -m build)" $(CI_DIR)
 	: > $(CI_LOG)
 	start=$$(date +%s); \
-	$(MAKE) --no-print-directory CONFIG=$(CI_ECO_CONFIG) sources > $(CI_DIR)/sources.log 2>&1 || { cat $(CI_DIR)/sources.log; exit 1; }; \
-	$(MAKE) --no-print-directory -j 6 $(CI_CONFIGS:%=ci-layout-lane-%) ci-eco-lane ci-grade-layout-lane ci-grade-lane \
+	for config in lucuma_hhd_eco1 $(CI_ECO_CONFIG); do \
+	    $(MAKE) --no-print-directory CONFIG=$$config sources > $(CI_DIR)/sources-$$config.log 2>&1 \
+	        || { cat $(CI_DIR)/sources-$$config.log; exit 1; }; \
+	done; \
+	$(MAKE) --no-print-directory -j 6 ci-spares-layout-lane ci-spares-lane ci-eco-layout-lane ci-eco-lane \
 	    ci-function-lane || true; \
 	echo "CI time $$(( $$(date +%s) - start )) s" | tee -a $(CI_LOG)
 	sort -k2,2 -s $(CI_LOG) | grep -E '^(PASS|FAIL)'
@@ -156,6 +136,28 @@ ci:
 	failed=$$(grep -c '^FAIL' $(CI_LOG) || true); \
 	echo "$$passed passed, $$failed failed"; \
 	test "$$failed" -eq 0 -a "$$passed" -gt 0
+
+# Released builds
+# Releases 1.0, 1.0.1, 1.1 and 1.2 must rebuild their synthesized netlists,
+# routed DEFs and release 1.0.1's LEF with the hashes of their records
+# (runs/released.sha256). The list with one hash changed must fail.
+RELEASED_HASHES := runs/released.sha256
+RELEASED_CONFIGS := lucuma_hhd lucuma_hhd_eco1 lucuma_hhd_levels8 lucuma_hhd_1500
+
+.PHONY: check-releases
+check-releases:
+	env -u PIN_REFERENCE_LEF $(MAKE) --no-print-directory CONFIG=lucuma_hhd_eco1 views
+	for config in $(RELEASED_CONFIGS); do \
+	    env -u PIN_REFERENCE_LEF $(MAKE) --no-print-directory CONFIG=$$config finish || exit 1; \
+	done
+	sha256sum --check --strict $(RELEASED_HASHES)
+	mkdir -p build/checks
+	awk 'NR == 1 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' \
+	    $(RELEASED_HASHES) > build/checks/released_bad.sha256
+	if sha256sum --check --strict --quiet build/checks/released_bad.sha256 > /dev/null 2>&1; then \
+	    echo "hash check passed a list with one hash changed"; exit 1; \
+	fi
+	echo "every released netlist, DEF and LEF rebuilt byte for byte"
 
 # Whole sign-off from a clean checkout: every stage to GDS, the hand-off set
 # with its checks, the project's own checks, then the sign-off command.
@@ -167,7 +169,7 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory -k handoff check-floorplan checks || status=1; \
+	$(MAKE) --no-print-directory -k handoff check-floorplan checks check-releases || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: an own check or the sign-off command failed"; fi; \
 	exit $$status
