@@ -12,8 +12,9 @@ LAYOUT_CHECKS ?= constrained,exceptions,sdc,macros,grid,routing,slack
 function: sources | $(LOGS)
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function -j $(THREADS)
 
-# Floorplan and scan targets on the placed design, spares included
-PLACED_DEF := $(PNR_DIR)/$(if $(SPARES),4_spares,4_place).def
+# Floorplan and scan targets on the placed design, spares included. An ECO
+# places nothing of its own, so its early run reads its final DEF.
+PLACED_DEF := $(PNR_DIR)/$(if $(ECO),6_final,$(if $(SPARES),4_spares,4_place)).def
 
 # An ECO keeps its release's floorplan, which the frozen check holds, so its
 # floorplan checks are the release's own.
