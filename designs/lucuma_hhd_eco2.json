@@ -66,8 +66,7 @@
       "+test=cfg_reset",
       "+test=overrun",
       "+test=random +seed=1 +seeds=2",
-      "+test=clear",
-      "+test=reset_values"
+      "+test=clear +then=reset_values"
     ]
   },
   "spec": "doc/interface.rst",
