@@ -66,6 +66,17 @@ if {[llength $clock_gates]} {
 # Constraints, functional mode
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
+# Export data clock gate
+# Only a configuration that sets SYNTH_EXPORT_GATING gets it. The output
+# register then loads its new beat straight into D, and the load enable,
+# export_ready or an empty register, reaches only the gate's enable.
+set export_gating [expr {[info exists ::env(SYNTH_EXPORT_GATING)] && [string is true -strict $::env(SYNTH_EXPORT_GATING)]}]
+if {$export_gating} {
+    set export_gate ICGx2_ASAP7_75t_L
+    unset_dont_use $export_gate
+    set_clock_gating -cells $export_gate {u_keystore.u_export.export_data* u_keystore.u_export.export_last}
+}
+
 # Port budgets count from the mean clock arrival at the registers, which the
 # SDC takes as its reference pin once the tree is built. A zero latency keeps
 # synthesis from charging the tree's depth to the output ports.
@@ -77,6 +88,25 @@ synthesize -effort high
 
 # Netlist
 write_netlist $out_dir/$top.v
+
+# Test enable of the inferred gates
+# gatesyn ties the test enable of a gate that it infers low, so the export
+# registers would miss every shift cycle in which their load enable is off.
+# Each such gate takes scan_en instead, as the RTL's own clock gates do.
+if {$export_gating} {
+    set input [open $out_dir/$top.v]
+    set text [read $input]
+    close $input
+    set pattern "(\\m$export_gate clockgate\\\$_\[0-9\]+ \\(\[^;\]*?\\.SE\\()\[^)\]*\\)"
+    set inferred [regsub -all $pattern $text {\1scan_en)} text]
+    if {$inferred == 0 || $inferred != [llength [get_cells -quiet clockgate\$_*]]} {
+        error "test enable set on $inferred inferred clock gates of [llength [get_cells -quiet clockgate\$_*]]"
+    }
+    set output [open $out_dir/$top.v w]
+    puts -nonewline $output $text
+    close $output
+    puts "Export clock gates: scan_en on the test enable of $inferred gates"
+}
 
 # Reports
 set instances 0
