@@ -143,13 +143,18 @@ endif
 sources: $(RTL) $(MODEL) $(BENCH)
 
 # Synthesis
+# A configuration may have the export data registers clock-gated
+# (SYNTH_EXPORT_GATING). It reaches this configuration's synthesis alone,
+# not the builds of other configurations that it calls.
 SYNTH_INPUTS = $(STAMPS)/kit.sum tools/synth.tcl $(RTL) $(SDC_FILES)
+SYNTH_SETTINGS := $(if $(SYNTH_EXPORT_GATING),SYNTH_EXPORT_GATING=$(SYNTH_EXPORT_GATING))
 
 $(STAMPS)/synth.sum: FORCE $(KIT_READY) $(RTL) | $(STAMPS)
-	@scripts/stamp.sh $@ --text "$(SYNTH) $(RTL_DEFINES) $(FLOW_THREADS)" $(SYNTH_INPUTS)
+	@scripts/stamp.sh $@ --text "$(SYNTH) $(RTL_DEFINES) $(FLOW_THREADS)$(if $(SYNTH_SETTINGS), $(SYNTH_SETTINGS))" \
+	    $(SYNTH_INPUTS)
 
 $(NETLIST) $(SYNTH_DIR)/report.txt &: $(STAMPS)/synth.sum | $(SYNTH_DIR) $(LOGS)
-	TOP=$(TOP) RTL_DEFINES="$(RTL_DEFINES)" RTL_FILES="$(RTL)" SYNTH_DIR=$(SYNTH_DIR) \
+	TOP=$(TOP) RTL_DEFINES="$(RTL_DEFINES)" RTL_FILES="$(RTL)" SYNTH_DIR=$(SYNTH_DIR) $(SYNTH_SETTINGS) \
 	$(SYNTH) 2>&1 | tee $(LOGS)/synth.log
 
 # Layout

@@ -12,6 +12,10 @@ ECO_BASE_PATCHES := eco/eco1
 ECO_BASE_CONFIG := lucuma_hhd_spares
 ECO_BASE_DIR := build/spares
 
+# The resynthesis of the patched RTL gates the export data registers, as
+# release 1.3's synthesis does, so that both pair register by register.
+SYNTH_EXPORT_GATING := 1
+
 # Mode files at the grade's core period
 CONFIG_SDC_FUNC := constraints/func_1500.sdc
 CONFIG_SDC_SHIFT := constraints/shift_1500.sdc

@@ -1,9 +1,14 @@
-# Release 1.3: release 1.2 with spare-cell clusters, laid out afresh in the
-# same outline, pins and grid
+# Release 1.3: release 1.2 with spare-cell clusters and gated export
+# registers, laid out afresh in the same outline, pins and grid
 DESIGN_JSON := designs/lucuma_hhd_eco1.json
 BUILD_DIR := build/spares
 FLOW_VARIANT := flow/variants/spares.tcl
 SPARES := 1
+
+# The export data registers load through a clock gate, so that the load
+# enable reaches none of their data inputs and the Liberty model times the
+# export_ready arc as the block does.
+SYNTH_EXPORT_GATING := 1
 
 # Release 1.0.1's patched RTL, model and testbench, which its own
 # configuration makes
