@@ -183,6 +183,24 @@ dict for {macro pins} $macro_clock_pins {
 }
 detailed_placement
 
+# Root delay
+# A configuration that must keep another release's insertion delay lists
+# buffers in clock_root_delay. They go in a chain between the clock port and
+# the tree's root buffer, so every sink moves by the same delay.
+if {[info exists clock_root_delay]} {
+  set root [[lindex [[[$block findBTerm $core_clock] getNet] getITerms] 0] getInst]
+  set index 0
+  foreach master $clock_root_delay {
+    insert_buffer -buffer_cell $master -load_pins [get_pins [$root getName]/A] \
+      -location [lmap value [$root getLocation] {expr {double($value) / [$block getDefUnits]}}] \
+      -buffer_name clock_root_delay_$index -net_name clock_root_delay_$index
+    [[$root findITerm A] getNet] setSigType CLOCK
+    incr index
+  }
+  detailed_placement
+  puts "Clock root: $index delay buffers ahead of [$root getName]"
+}
+
 # Port budgets count from the mean clock arrival once the tree stands, so the
 # constraints are read again.
 set ::clock_tree_built 1

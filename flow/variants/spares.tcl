@@ -30,3 +30,10 @@ set spare_tie_low TIELOx1_ASAP7_75t_L
 set spare_tie_high TIEHIx1_ASAP7_75t_L
 # A cluster spans this many rows, so that its cells stay within a few um
 set spare_cluster_rows 4
+
+# Clock root delay
+# The tree of release 1.3 came out about 16 ps shorter at SS and 9 ps at FF
+# than release 1.2's, against the 10 ps that the drop-in allows. One BUFx12f
+# between the clock port and the root buffer moves every sink by about as
+# much (design plan, Spare cells).
+set clock_root_delay {BUFx12f_ASAP7_75t_L}
