@@ -129,7 +129,7 @@ check-targets-fails: $(LAYOUT_DEF)
 	echo "target check failed on a layout that is half SLVT, as it must"
 
 # Equivalence with the RTL
-equiv_environment = TOP=$(TOP) RTL_DEFINES="$(RTL_DEFINES)" RTL_FILES="$(RTL)"
+equiv_environment = TOP=$(TOP) RTL_DEFINES="$(RTL_DEFINES)" RTL_FILES="$(RTL)" $(SYNTH_SETTINGS)
 
 equiv-synth: $(NETLIST)
 	$(equiv_environment) $(EQUIV_CHECK) $(CHECKS_DIR)/equiv/synthesized $(NETLIST)
