@@ -305,6 +305,11 @@ ifdef ECO
 	    openroad -exit -no_splash scripts/eco_picture.tcl > $(PICTURES_DIR)/$(ECO).log 2>&1
 	grep 'ECO cells' $(PICTURES_DIR)/$(ECO).log
 endif
+ifdef SPARES
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(PICTURES_DIR)/spares.png ECO_PREFIX=spare \
+	    openroad -exit -no_splash scripts/eco_picture.tcl > $(PICTURES_DIR)/spares.log 2>&1
+	grep 'ECO cells' $(PICTURES_DIR)/spares.log
+endif
 
 # Checks
 lint:

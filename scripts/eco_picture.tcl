@@ -13,11 +13,22 @@ read_def $::env(DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The ECO's cells and the register unit they serve
+# The ECO's cells and the register unit they serve. A metal-only ECO adds no
+# cell, so its cells are the spares that drive its nets.
+proc drives_eco_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+        && [string match $::env(ECO_PREFIX)_* [[$iterm getNet] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set eco_cells {}
 set register_cells {}
 foreach inst [$block getInsts] {
-  if {[string match $::env(ECO_PREFIX)_* [$inst getName]]} {
+  if {[string match $::env(ECO_PREFIX)_* [$inst getName]] || [drives_eco_net $inst]} {
     lappend eco_cells $inst
   } elseif {[string match u_regs.* [$inst getName]]} {
     lappend register_cells $inst
