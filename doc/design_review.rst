@@ -319,3 +319,79 @@ sound.
      - The reset bound and the crossing bounds take the core period from its
        one definition.
      - sign-off ``sdc`` and ``exceptions`` checks of the grade
+
+Releases 1.3 and 1.3.1: spare cells and a metal-only ECO
+--------------------------------------------------------
+
+The plan's sections on the spares and the metal-only ECO were read against
+the requirements, the grade's limits and the sign-off command's help. The
+2^18 reset value against the floor, the export length and the queues, the
+PARAMS read path through the held address and the hold register, the reset
+change from the planned spare mix, the spare count against the outline, the
+SLVT share and utilization, and the two-step equivalence were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MO-1
+     - Spare scan flops with a tied clock pin are unclocked registers, which
+       the early run and the constrained check fail and no exception covers.
+       Hanging a used one on the nearest leaf later adds a sink, which the
+       ECO's frozen clock-tree check rejects, and loads a leaf sized for the
+       slew limit.
+     - high
+     - Spare flops join the core clock net before the tree is built, so they
+       are sinks of the tree from the start, with D, SE and SI tied. A change
+       only re-straps D and QN. Their clock power counts in the 245 mW.
+     - release 1.3's early run and constrained check (CI, S18); release
+       1.3.1's frozen clock-tree check (S20)
+   * - MO-2
+     - The spare and ECO configurations include the grade's limits, not a
+       limits file of their own name, so the lock check was expected to fail
+       and their pending rows to be refused.
+     - checked, not a fault
+     - None needed. Release 1.0.1's configuration includes release 1.0's
+       limits and passed the lock check, and the locked pending row ``*``
+       lets any row be listed.
+     - the lock check of both configurations (CI, S18, S20)
+   * - MO-3
+     - A point at the centre of a 30 um square is 21 um from its cluster in a
+       straight line but 30 um as routed, and a gate inserted into a net adds
+       that wire out and back, plus a pitch when the nearest cell of its kind
+       is taken, so a 30 um pitch costs up to 90 um of wire.
+     - low
+     - The pitch is derived from routed x-plus-y distance, out and back, with
+       one more pitch: 20 um, 53 clusters, 1.5% of the cells.
+     - the grid figures in the design plan; setup of release 1.3.1's changed
+       paths (E5, S20)
+   * - MO-4
+     - The drop-in check of release 1.3 compares only the LEF, but the tree
+       is built again, so the insertion delay can move against a chip
+       balanced to release 1.2's views.
+     - low
+     - Release 1.3's insertion at SS and FF must stay within 10 ps of
+       release 1.2's, and both are given in the integration notes. A delay
+       buffer at the tree's root makes up what the new tree lacks.
+     - the insertion figures of S18 against S14
+   * - MO-5
+     - The router moves neighbouring wires and clock trunks on an incremental
+       route, so a bound on rerouted nets taken from the touched nets alone
+       can fail.
+     - low
+     - The bound was set from the trial stage E5, which rerouted the 34
+       touched nets and two untouched signal nets beside them, 36 in all.
+       Should a later edit move more, the untouched nets are held.
+     - release 1.3.1's frozen figures (S20)
+   * - MO-6
+     - Six CI lanes peaked at 33 GB of 47 GB, and two more flat layouts do
+       not fit beside them.
+     - low
+     - CI lays out only the releases being closed, and the byte-for-byte
+       rebuild of the released layouts moves to make signoff.
+     - CI time and peak memory in the runs table (C4)

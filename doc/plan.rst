@@ -1721,6 +1721,247 @@ clock arrival at the registers is 280.2 ps at SS and 169.0 ps at FF, 26.8 ps
 and 14.8 ps later than release 1.0.1's 253.4 and 154.2 ps (run S11), with
 33.3 ps of skew and 12.7 ps of skew at the core port registers.
 
+Release 1.3: spare cells
+------------------------
+
+Release 1.3 is release 1.2 with spare cells, so that a late change can be
+made in the metal and via masks alone. The function, the RTL (``rtl/`` with
+release 1.0.1's patch), the limits, the outline, the pins and the grid below
+M8 are release 1.2's. Synthesis differs in one setting: the export data
+registers load through clock gates (Export registers, below). The layout is
+done afresh with one more stage, ``flow/spares.tcl``, between placement and
+the clock tree (``make CONFIG=lucuma_hhd_spares``, build folder
+``build/spares``).
+
+Clusters
+~~~~~~~~
+
+Every cluster holds the same 28 cells and its own two tie cells, all LVT:
+
+=====================  ========  ============================================
+Cell                   In each   What a change uses it for
+=====================  ========  ============================================
+INVx1                  4         an inverted term or select
+BUFx2                  2         a repeated or delayed net
+NAND2x1, NOR2x1        4 each    AND and OR terms, small decodes
+AO21x1, OA21x2         2 each    a term added to an existing function
+AO22x1, OA22x2         2 each    a 2:1 select, with one inverter
+XOR2x1                 2         a compare or a toggle
+SDFHx1                 2         a new register or pipeline stage
+TIELOx1, TIEHIx1       1 each    the cluster's ties
+=====================  ========  ============================================
+
+Every input is tied to the cluster's low tie cell and every output is open,
+so a spare gate draws leakage only. The spare flops have D, SE and SI on the
+low tie and their clock pin on the core clock net before the tree is built,
+so the tree builder makes them sinks like every register. They are clocked
+and timed, their clock power is counted, and a change only re-straps D and
+QN (design review MO-1). A flop with a tied clock would be an unclocked
+register at sign-off, and hanging it on a leaf later would change the tree.
+The spare flops stay out of the 16 scan chains. The scan checks and the scan
+order list name them as spares, and a change that uses one either stitches
+it into a chain in metal or lists it as unscanned. The spares are fixed once
+placed and marked do-not-touch, so no later repair moves, resizes or removes
+them, and the tie nets are kept from buffering.
+
+Pitch
+~~~~~
+
+A change puts a spare gate into a net, so the net runs from its driver out
+to the spare and back to its loads. A point of the standard-cell area lies
+at most half a pitch in x and half a pitch in y from the nearest cluster,
+which is one pitch ``p`` of routed wire, so the detour is ``2p`` out and back,
+and ``3p`` when the nearest cluster's cell of that kind is already taken. In
+the slow Liberty a NAND2x1 slows by about 5.1 ps per fF of load, and routed
+wire adds about 0.17 fF per um, so an x1 spare pays about 0.9 ps per um of
+detour, and the wire's own RC adds about 10 ps at 60 um. We let one spare
+gate's detour cost at most 60 ps, a tenth of the 666 ps period, which keeps
+a change with one or two gates on any path with about 150 ps of slack. That
+gives ``3p`` of at most 60 um and a pitch of 20 um. A 30 um pitch would cost
+up to 90 ps.
+
+On the 228 x 143 um core a 20 um grid has 77 points. The macros, their halos
+and the channel blockages between the counter macros take 24 of them, so 53
+clusters are placed: 1,484 spares, 1.5% of the 101,884 cells of the routed
+layout (run R17). Among them are 106 spare flops and 212 each of NAND2 and
+NOR2.
+
+Placement
+~~~~~~~~~
+
+The stage reads the placed design, after global placement, scan stitching
+and the first legalization, and finds the rows, the macros with their halos
+and the channel blockages by query. For each grid point it tries the point
+itself and 24 spots around it, 2.5 and 5 um away. A spot must lie on a row,
+outside every halo and channel blockage, and have twice a cluster's area
+free within 3 um. The channel blockages are soft once global placement is
+done, but the legalizer still keeps new cells out of them. It also refused
+some free sites beside the counter macros and moved a lone cell 20 um away,
+so each grid point's spots are tried with one trial flop, legalized alone,
+and the point takes the first spot on which the flop stays within 1 um. The
+trial flops then go again. Each cluster is laid out over four rows from its
+spot and legalized with the rest, which pushes the neighbouring cells aside.
+In run R17 the farthest spare lies 12.5 um (x plus y) from its grid point.
+The channels between the counter macros hold the row units' logic and get no
+clusters, so a change there reaches the clusters beside the macro band.
+
+Export registers
+~~~~~~~~~~~~~~~~
+
+Release 1.2's Liberty model times the ``export_ready`` setup arc 9.2 ps more
+pessimistically than the block (design plan, Release 1.2, and run record
+r17). Synthesis had built each export data flop's load multiplexer so that
+the load enable reached its data input in both polarities, and the model
+writer times that reconvergence badly. Two attempts on release 1.2, writing
+the views one corner a session and swapping the cells of the worst flop's
+cone, left 9.2 and 5.9 ps. Release 1.3 puts the 129 export data and last
+registers behind nine clock gates inferred by synthesis, so the load enable
+(``export_ready`` or an empty register) reaches only the gates' enables and no
+data input. Each gate's test enable is tied to ``scan_en``, as in the RTL's
+own clock gates, because a gate held open only by its enable would stop the
+chains in shift mode. ``export_valid`` keeps its multiplexer, because it has
+a synchronous reset, and its arc was already within 1 ps.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built again, so its insertion delay must stay within 10 ps of
+release 1.2's at SS and FF (design review MO-4). Built with the spares and
+the gated export registers, the mean arrival at the registers came out 15.8
+ps earlier than release 1.2's at SS and 8.8 ps at FF, by the router's
+extraction. The tree stage now puts buffers that a configuration lists
+between the clock port and the tree's root buffer, which moves every sink,
+the macros included, by the same delay. One BUFx12f brought the trial to
+-1.7 ps at SS and 0.0 ps at FF, where a BUFx4 overshot by 8.6 ps. Port budgets
+count from the mean arrival, so the shift changes no port path. The sign-off
+figures are in the integration notes.
+
+Figures
+~~~~~~~
+
+The spares count in every cell count, the SLVT share, power and drop. The
+stage figures and the SLVT check print how many of the cells are spares.
+
+=====================================  ====================  =========================
+Figure                                 Release 1.2 (S14)     Release 1.3 (R17)
+=====================================  ====================  =========================
+Synthesized cells                      82,899                82,504
+Cells of the routed layout             101,520               101,884, 1,484 spares
+Setup at SS, router                    +22.8 ps              +25.3 ps
+Hold at FF, router                     +5.0 ps               +5.0 ps
+SLVT share                             8.3%                  6.0%
+=====================================  ====================  =========================
+
+Spare logic draws leakage only, and the 106 spare flops add their clock pins
+to the tree. Both fall inside the 245 mW that the 1.3% drop share assumes.
+
+Release 1.3.1: a metal-only ECO
+-------------------------------
+
+Release 1.3.1 changes two things in the register unit (interface
+specification, Registers). After a core reset both epoch lengths are
+262,144 cycles (2^18, 175 us at 1.5 GHz) instead of 1,048,576, and PARAMS
+bits 15:8 read the metal revision, 1. The RTL, model and testbench change
+only as patches in ``eco/eco2``, which make applies after release 1.0.1's to
+a copy in ``build/eco2/src``. The ECO stage, ``flow/eco2.tcl``, edits release
+1.3's routed database, which make rebuilds from the released sources. Every
+cell of release 1.3, spares, ties and fill included, keeps its master, place
+and orientation, and only wires and vias of M1 to M7 change.
+
+Epoch lengths
+~~~~~~~~~~~~~
+
+Each length flop (``u_regs.length_staging`` and ``u_regs.length_active``) sits
+behind a clock gate that the core reset opens, and synthesis folds the reset
+into its next-state logic. Its D net therefore carries the reset value while
+the reset is high and the next length otherwise. Only the bits whose reset
+value changes need a gate, bit 20 (1 to 0) and bit 18 (0 to 1) of each
+register:
+
+- A falling bit takes D = next AND NOT reset: an OA21 with A1 on the old D
+  net, A2 left on the low tie and B on a net that carries the reset's
+  complement.
+- A rising bit takes D = next OR reset: an AO21 with A1 on a net that carries
+  the reset, A2 moved to the cluster's high tie and B on the old D net.
+
+The stage finds the flops by name (synthesis keeps register names with a
+suffix for the flop's kind) and the bits from the two reset values. It walks
+the reset register's buffer and inverter tree to sort its nets by sense, 40
+nets carrying the reset and 42 its complement in release 1.3, and each gate
+takes the nearest net of the sense it needs.
+
+PARAMS
+~~~~~~
+
+In release 1.3 bit 8 of PARAMS is a constant 0, so no decode of the PARAMS
+address reaches it. The read data enter the hold register ``read_hold``
+through one AND-OR gate a bit, and bit 8's read data arrive on the one input
+that no other bit's gate shares and that does not come back from its own
+flop. The
+stage finds that input by this query and ORs the decode of address 0x004
+into it. The held address flops give each bit's complement, so the nine clear
+bits are ANDed by NAND2 and NOR2 pairs, bit 2 enters through a NOR2, and an
+AO21 adds the last clear bit and the old read data.
+
+Spares, wires and bounds
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================  =========================  ========
+Change                              Spares                     Count
+==================================  =========================  ========
+Bits 18 of both lengths             AO21x1                     2
+Bits 20 of both lengths             OA21x2                     2
+Decode of address 0x004             NAND2x1, NOR2x1            5 + 3
+PARAMS bit 8                        AO21x1                     1
+==================================  =========================  ========
+
+Each gate takes the nearest free spare of its kind, one whose output is
+open, to the flop that it feeds, or to the midpoint between ``read_hold[8]``
+and the address flops for the decode. In run E5, on release 1.3 as
+released, the 13 spares came from the two clusters nearest the register
+unit, 4.5 to 23.6 um from their loads, and 1,471 spares are left. The 34 nets
+whose pins change lose their wires, and the router joins them again
+incrementally on M1 to M7.
+
+The router may move the wires of untouched nets and clock trunks on an
+incremental route (design review MO-5). On a first trial layout of release
+1.3 (run E4) it rerouted exactly the 33 touched nets. On release 1.3 as
+released (run E5) it also moved the wires of two untouched signal nets
+beside the change in the register unit, a write-data fan-out and a branch of
+the scan enable, and no clock net. The bound on rerouted nets is therefore
+E5's 36, taken from that trial, and a later edit that moves more nets fails
+it. The other goals follow from the metal-only rule: cells added, removed,
+resized and moved are all 0. The frozen table keeps the base layers (every
+cell and fill cell in its place), ports, pins, pin order, outline, clock
+tree, and M8 and M9 with their vias (V7 and V8) as release 1.3 has them.
+
+The worst paths through the spares in run E5, on the router's extraction, by
+endpoint:
+
+======================================================  =================  ===============
+Endpoint                                                Setup, SS          Hold, FF
+======================================================  =================  ===============
+``read_hold[8]``, from the address flops (crossing)     +54.8 ps           none
+``read_hold[8]``, core paths                            +179.8 ps          +100.1 ps
+``length_staging[18]``, ``[20]``                        +265.5, +339.4 ps  +84.2, +72.2 ps
+``length_active[18]``, ``[20]``                         +229.1, +331.0 ps  +43.0, +38.2 ps
+``length_staging[18]``, from ``write_data`` (crossing)  +435.2 ps          none
+======================================================  =================  ===============
+
+The address path crosses from ``cfg_clk`` and is bound to one core period
+(666 ps) like every crossing, with hold cut, so it has the least slack. The
+block's worst setup and hold, +25.3 ps and +5.0 ps from the router, did not
+move.
+
+Equivalence is shown in two steps, as for release 1.0.1. The patched RTL is
+synthesized and proved equal to its RTL, and the ECO's routed netlist is
+proved equal to that netlist register by register. A third proof must find
+release 1.3's netlist different from the ECO's. The testbench's run
+``reset_values`` reads both lengths and PARAMS after each kind of reset and
+after writes, in the first cycle after each reset ends. It fails on release
+1.3's routed netlist in gate-level simulation (``make check-bench-release-fails``)
+and passes on release 1.3.1's.
+
 Verification
 ------------
 
