@@ -527,3 +527,132 @@ specification's 3%. The specification keeps 1.7% for the chip grid at up to
 245 mW and 1.3% for the block, and the block's grid below M8 was redesigned to
 meet that share (design plan, Power grid at 1.3%). The power and drop rest on
 typical-only macro views and are estimates.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with 1,484 spare cells in 53 clusters, so that a
+late fix can be made in the metal and via masks alone (design plan, Release
+1.3). Its function, ports, register map and pin order are release 1.2's. Its
+hand-off set comes from ``make handoff CONFIG=lucuma_hhd_spares`` into
+``build/spares/handoff`` and replaces release 1.2's in the chip. The LEF is
+compared with release 1.2's for size, pin names, every signal pin shape and
+the supply ports on every build (``make check-drop-in``), so the chip's
+floorplan and its routing to the block stay as they are. Inside the outline
+the placement, the clock tree and the cell mix are new, and the export data
+registers now load through clock gates.
+
+=========================================  =====================  =====================
+Item                                       Release 1.2 (S14)      Release 1.3 (S18)
+=========================================  =====================  =====================
+Setup at SS, hold at FF                    +27.4, +4.5 ps         +34.2, +4.5 ps
+Mean clock arrival at the registers, SS    280.2 ps               277.1 ps
+Mean clock arrival at the registers, FF    169.0 ps               168.2 ps
+Clock skew at SS                           33.3 ps                43.4 ps
+Workload power                             237.7 mW               236.5 mW
+Block drop, VDD / VSS                      0.76% / 0.77%          0.82% / 0.79%
+SLVT share                                 8.3%                   6.0%
+Synthesized cells                          82,899                 82,504
+Placed cells, spares among them            101,520, none          101,884, 1,484
+=========================================  =====================  =====================
+
+The insertion delay moved by 3.1 ps at SS and 0.8 ps at FF, within the 10 ps
+that the drop-in allows, so a chip tree balanced to release 1.2's views needs
+no change for it. A delay buffer at the tree's root holds it there (design
+plan, Clock tree of release 1.3). The drop of the chip grid and the block
+together stays under 3%: at 236.5 mW the chip grid drops about 11.6 mV
+(1.65%) and the block at most 5.7 mV (0.82%, on VDD), about 2.47% per rail.
+
+The chip must verify these again with the new views:
+
+- Chip timing with the new netlist, SPEF and Liberty views. Every port
+  budget holds at sign-off, and the Liberty models now agree with the block
+  on every budgeted port bit within 2 ps, ``export_ready`` included (+0.05 ps
+  at SS), so the 9.2 ps of release 1.2's slow model are gone.
+- DRC and LVS with the new GDS, and scan patterns for the new netlist. The
+  chains keep their ports, clocks and lengths, and the scan order list names
+  the 106 spare flops as outside every chain. A pattern generator must treat
+  them as unscanned flops with D tied low.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 is a metal-only ECO on release 1.3 (interface specification,
+Registers): both epoch lengths reset to 262,144 cycles, and PARAMS bits 15:8
+read the metal revision, 1. Its hand-off set comes from ``make handoff
+CONFIG=lucuma_hhd_eco2`` into ``build/eco2/handoff`` and replaces release
+1.3's. The ECO uses 13 spare cells and re-straps their ties, and every cell
+of release 1.3, spares, ties and fill included, keeps its master, place and
+orientation.
+
+Against release 1.3 only the masks of M1 to M7 and of the vias V1 to V6
+change. The base layers (wells, implants, active, gate, the contact and local
+interconnect layers that the cells draw), M8, M9, V7, V8 and the pins are
+release 1.3's, which the sign-off frozen check holds for the routed DEF. The
+LEF is release 1.3's byte for byte, and so is the scan order list.
+
+The chip must verify these again with the new views:
+
+- DRC and LVS with the new GDS. The 34 changed nets and the two nets whose
+  wires the router moved lie in the register unit, in the block's south-west
+  corner, on M1 to M7.
+- Chip timing with the new netlist, SPEF and Liberty views. The changed
+  paths have +66.6 ps or more at SS at sign-off (S20), and the block's worst
+  paths are unchanged.
+- Software and register tests: a core reset now gives both lengths 262,144,
+  and PARAMS reads 0x0000_0106.
+- Test patterns, if any were made for release 1.3: the chains and their
+  order are unchanged, but the logic in the register unit is not.
+
+
+Stock-rule DRC markers
+----------------------
+
+The sign-off runs the flow's KLayout deck on a seeded sample of the die's
+10 um windows (72 of 360) and fails on any marker of a rule that stock ASAP7
+blocks do not break. Markers of the rules that stock blocks also break are
+counted but not judged. ``scripts/drc_rules.py`` lists them by rule from the
+sign-off's drc output folders. Releases 1.0.1 and 1.2 share 68 of their sampled windows.
+
+============  =============  ===========  ===========
+Rule          Release 1.0.1  Release 1.2  Release 1.3
+============  =============  ===========  ===========
+GATE.S.1      22             33           55
+LIG.LISD.S.7  102            102          266
+LIG.S.4-5     7,243          7,455        7,419
+M1.S.2        7,447          7,654        7,557
+M4.S.3        31             59           54
+M4.S.4        21             39           34
+M4.S.5        2,677          3,380        2,863
+M5.S.5        435            580          514
+V0.S.1        39             49           90
+V2.M3.AUX.2   4,361          8,888        8,912
+V4.M5.AUX.2   8,952          18,042       18,080
+V5.M6.AUX.2   9,558          13,382       11,729
+V6.M7.AUX.2   6,822          26,820       26,601
+V7.M8.AUX.2   35,058         70,372       69,893
+Total         82,768         156,855      154,067
+============  =============  ===========  ===========
+
+Most of the rise comes from release 1.2's denser grid below M8. The AUX.2
+rules mark each cut of the grid's via arrays, so they follow the strap
+crossings. The M7-to-M8 arrays doubled with M7 (1,270 to 2,430 in the die),
+and the M6-to-M7 arrays grew four times with M6 and M7 (1,282 to 4,860). Each
+stack from an M2 rail up to an M5 strap gives one V2 and two V4 markers, and
+the stacks doubled with M5 (17,908 to 35,048). V5.M6.AUX.2 marks the grid's
+M5-to-M6 vias (3,306 to 10,028) and every signal via from M5 to M6, which rose
+11%. M4.S.3 and M4.S.4 lie at the stacks' M4 pads, as do about 30% of the
+M4.S.5 and M5.S.5 markers. The cell rules rose with the placement. LIG.S.4-5
+and M1.S.2 give one marker per scan flop at LVT and SLVT alike, and V0.S.1
+one per clock gate and 24 at tie cells.
+
+Release 1.3 keeps release 1.2's grid, so the via rules stay near release 1.2's counts. Its spare clusters bring 106 tie cells, which raised
+LIG.LISD.S.7 from 102 to 266 and, with the nine clock gates of the export
+registers, V0.S.1 from 49 to 90. The table comes from ``scripts/drc_rules.py``
+on the drc folders of S18 and of drc-only sign-off runs on the rebuilt
+releases 1.0.1 and 1.2, whose totals equal those of S11 and S14 (run record
+r21).
+
+A chip DRC on the whole GDS shows the same rules over the whole die, several
+times the sampled counts. Stock ASAP7 blocks break them too, so they can be
+set aside by rule name. A marker of any other rule in the block is a fault.

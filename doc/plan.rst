@@ -1972,8 +1972,11 @@ port rules during resets and stalls. Its runs are ``workload``
 (sustained traffic, which prints ``FIGURE digests_per_cycle`` and
 ``FIGURE update_latency_cycles`` and gives the activity for power),
 ``same_column``, ``same_key``, ``epoch_edge``, ``lost_keys``, ``stalls``,
-``reseed``, ``core_reset``, ``cfg_reset``, ``overrun`` and ``random``. The design
-review names the run that covers each finding. The macro and ICG models are our
+``reseed``, ``core_reset``, ``cfg_reset``, ``overrun`` and ``random``, with
+``clear`` from release 1.0.1 and ``reset_values`` from release 1.3.1, which the
+sign-off runs after ``clear`` in one simulation (``+then=``) because it takes
+twelve runs at most. The design review names the run that covers each
+finding. The macro and ICG models are our
 own, written from the kit's LEF and Liberty pins.
 
 The project's floorplan check reads the placed design and checks the frozen

@@ -12,6 +12,11 @@ hold from sign-off where it ran (E1 from the router), and S11 and S12 its
 sign-off, recorded under ``lucuma_hhd_eco1``. Runs R14 and R15 are the first
 layouts of the 1.5 GHz grade, with WNS and hold from the sign-off command's
 slack check, and S13 to S17 its sign-off, recorded under ``lucuma_hhd_1500``.
+Runs R16 and R17 are layouts of release 1.3 and E4 and E5 the metal-only
+ECO stage of release 1.3.1, with WNS and hold from the router, and S18 to S21
+their sign-off, recorded under ``lucuma_hhd_spares`` and ``lucuma_hhd_eco2``.
+The landing-check runs are in the records of their releases (C1 to C3 in
+r18, C4 and C5 in r21).
 
 .. list-table::
    :header-rows: 1
@@ -355,6 +360,76 @@ slack check, and S13 to S17 its sign-off, recorded under ``lucuma_hhd_1500``.
      - 0
      - 16,561
      - `r18_grade1500_signoff`_
+   * - R16
+     - 07e9ea3, release 1.3, first spares
+     - GDS, own checks, CI subset
+     - +18.3 (router)
+     - 0
+     - +5.0 (router)
+     - 0
+     - 0
+     - -
+     - `r19_spares_layout`_
+   * - R17
+     - 026faf8, release 1.3
+     - GDS, own checks
+     - +25.3 (router)
+     - 0
+     - +5.0 (router)
+     - 0
+     - 0
+     - 16,613
+     - `r19_spares_layout`_
+   * - E4
+     - a238a57, release 1.3.1 on R16
+     - ECO stage, frozen check
+     - +18.3 (router)
+     - 0
+     - +5.0 (router)
+     - 0
+     - 0
+     - -
+     - `r20_eco2`_
+   * - E5
+     - 026faf8, release 1.3.1 on R17
+     - ECO stage, frozen check
+     - +25.3 (router)
+     - 0
+     - +5.0 (router)
+     - 0
+     - 0
+     - 16,613
+     - `r20_eco2`_
+   * - S18
+     - 026faf8, release 1.3, clean checkout
+     - whole sign-off, PASS, recorded
+     - +34.2
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 16,613
+     - `r21_spares_eco2_signoff`_
+   * - S19
+     - 026faf8, release 1.3, S18's build
+     - release sign-off, PASS
+     - +34.2
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 16,613
+     - `r21_spares_eco2_signoff`_
+   * - S20
+     - 026faf8, release 1.3.1, clean checkout
+     - whole sign-off, PASS, recorded
+     - +34.2
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 16,613
+     - `r21_spares_eco2_signoff`_
 
 Record `r15_digest_hold`_ ran no layout. It timed the digest inputs of S8's and
 S10's builds at FF with both extractions and both reference registers, and
@@ -378,3 +453,6 @@ found why the layout reads their hold better than sign-off.
 .. _r16_eco1: r16_eco1.rst
 .. _r17_grade1500_layout: r17_grade1500_layout.rst
 .. _r18_grade1500_signoff: r18_grade1500_signoff.rst
+.. _r19_spares_layout: r19_spares_layout.rst
+.. _r20_eco2: r20_eco2.rst
+.. _r21_spares_eco2_signoff: r21_spares_eco2_signoff.rst

@@ -44,6 +44,21 @@ lucuma_hhd_eco1,setup_slack_ns,0.029384
 lucuma_hhd_eco1,synth_cells,81827
 lucuma_hhd_eco1,timed_endpoints,98126
 lucuma_hhd_eco1,wire_length_um,661515
+lucuma_hhd_eco2,bench_digests_per_cycle,1
+lucuma_hhd_eco2,bench_update_latency_cycles,13
+lucuma_hhd_eco2,cell_area_um2,16612.6
+lucuma_hhd_eco2,core_area_um2,32502
+lucuma_hhd_eco2,die_area_um2,34121.4
+lucuma_hhd_eco2,excepted_endpoints,3724
+lucuma_hhd_eco2,exceptions,8
+lucuma_hhd_eco2,hold_slack_ns,0.004518
+lucuma_hhd_eco2,max_delays_ns,0.666
+lucuma_hhd_eco2,period_ns,0.666
+lucuma_hhd_eco2,power_mw,236.474
+lucuma_hhd_eco2,setup_slack_ns,0.034219
+lucuma_hhd_eco2,synth_cells,82560
+lucuma_hhd_eco2,timed_endpoints,98144
+lucuma_hhd_eco2,wire_length_um,660802
 lucuma_hhd_levels8,bench_digests_per_cycle,1
 lucuma_hhd_levels8,bench_update_latency_cycles,13
 lucuma_hhd_levels8,cell_area_um2,20282.7
@@ -59,3 +74,18 @@ lucuma_hhd_levels8,setup_slack_ns,0.05657
 lucuma_hhd_levels8,synth_cells,102270
 lucuma_hhd_levels8,timed_endpoints,120350
 lucuma_hhd_levels8,wire_length_um,811634
+lucuma_hhd_spares,bench_digests_per_cycle,1
+lucuma_hhd_spares,bench_update_latency_cycles,13
+lucuma_hhd_spares,cell_area_um2,16612.6
+lucuma_hhd_spares,core_area_um2,32502
+lucuma_hhd_spares,die_area_um2,34121.4
+lucuma_hhd_spares,excepted_endpoints,3724
+lucuma_hhd_spares,exceptions,8
+lucuma_hhd_spares,hold_slack_ns,0.004518
+lucuma_hhd_spares,max_delays_ns,0.666
+lucuma_hhd_spares,period_ns,0.666
+lucuma_hhd_spares,power_mw,236.473
+lucuma_hhd_spares,setup_slack_ns,0.034219
+lucuma_hhd_spares,synth_cells,82504
+lucuma_hhd_spares,timed_endpoints,98144
+lucuma_hhd_spares,wire_length_um,660513
