@@ -18,7 +18,10 @@ Its layout is built from commit 026faf8. Run S20, a whole sign-off run from a
 clean checkout of that commit with an empty build folder, gave "SIGNOFF PASS
 lucuma_hhd_eco2: 29 passed; not applicable: antenna, rebuilt, levels,
 faults, record", with the frozen check at 10 of 10 and every project check
-passing on the same build. Releases 1.0 to 1.2 rebuilt byte for byte
+passing on the same build. The release run S21 on that build gave
+"SIGNOFF PASS lucuma_hhd_eco2: 30 passed; not applicable: antenna, rebuilt,
+levels, faults", with the record check at 17 of 17. Nothing is open.
+Releases 1.0 to 1.2 rebuilt byte for byte
 in the same checkout (run record r21).
 
 What changes

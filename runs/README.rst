@@ -430,6 +430,16 @@ r18, C4 and C5 in r21).
      - 0
      - 16,613
      - `r21_spares_eco2_signoff`_
+   * - S21
+     - 026faf8, release 1.3.1, S20's build
+     - release sign-off, PASS
+     - +34.2
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 16,613
+     - `r21_spares_eco2_signoff`_
 
 Record `r15_digest_hold`_ ran no layout. It timed the digest inputs of S8's and
 S10's builds at FF with both extractions and both reference registers, and

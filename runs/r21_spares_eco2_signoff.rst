@@ -162,6 +162,20 @@ period, in both modes, and is now the shift mode's worst setup path (release
 release 1.3's, on the same paths. Power stayed at 236.5 mW and the drop at
 0.82% and 0.79%.
 
+S21: release bars on S20's build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    signoff run signoff/lucuma_hhd_eco2.toml --release -j 4 --out build/eco2/signoff/release
+
+It took 2,767 s (46.1 minutes); its last ten minutes overlapped the start of
+the landing-check run C5. The lock check passed 2 of 2, the frozen check 10
+of 10, the goals 8 of 8 and the record check 17 of 17 against S20's figures,
+and the verdict line was::
+
+    SIGNOFF PASS lucuma_hhd_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 
 Stock-rule DRC markers
 ----------------------
@@ -178,4 +192,29 @@ neighbouring windows repeat some; the script keeps only those that the
 sign-off lists in ``drc/violations.txt`` and fails unless its total equals
 the sign-off's figure. It was seen to fail on an empty folder and on a
 truncated database.
+
+Landing checks
+--------------
+
+The landing checks now lay out releases 1.3 and 1.3.1 (MO-6). Each run
+started from a fresh clone with an empty build folder and an empty ``HOME``.
+Memory is the ``used`` figure of ``free``, sampled every 10 s.
+
+==========  ========  ===============  ========  ==========================================
+Run         Commit    Steps passed     Time      Result
+==========  ========  ===============  ========  ==========================================
+C4          3fc927f   33 of 35         1,581 s   the ECO's early run looked for a placed
+                                                 DEF, and its design check found 13 bench
+                                                 runs; 38.6 GB at the peak, beside other
+                                                 jobs
+C5          5183a2f   35 of 35         1,671 s   passed; 26.9 GB at the peak once S21 had
+                                                 ended, 35.5 GB while its last ten minutes
+                                                 ran beside
+==========  ========  ===============  ========  ==========================================
+
+C4's two failures were fixed in commits 859c20b (the ECO's early run reads
+its final DEF) and a73e804 (``reset_values`` runs after ``clear`` in one bench
+entry). The longest lane is release 1.3's: releases 1.0 and 1.0.1 (about
+180 s), release 1.3's flow (187 s) and its router, slack and constraint
+checks (1,262 s); release 1.3.1's layout checks ran beside them (1,247 s).
 
