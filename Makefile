@@ -52,16 +52,18 @@ SPEF_CORNERS := slow typical fast
 
 # Sources
 # An ECO configuration builds from a patched copy of the RTL, the model and
-# the testbench in its build folder. rtl/ itself stays as released. A
-# configuration with SOURCES_CONFIG takes the patched copy that this other
-# configuration makes.
+# the testbench in its build folder. rtl/ itself stays as released. So does a
+# revision that names its patch folders in SOURCE_PATCHES, and the RTL files
+# that its patches add in ADDED_RTL. A configuration with SOURCES_CONFIG takes
+# the patched copy that this other configuration makes.
 RELEASE_RTL := rtl/hhd_pkg.sv $(filter-out rtl/hhd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MODELS := $(sort $(wildcard tb/cells/*.sv tb/macros/*.sv))
 ifdef ECO
 ECO_SOURCES := $(BUILD_DIR)/src
+SOURCE_PATCHES := $(ECO_BASE_PATCHES) eco/$(ECO)
 endif
 ifdef ECO_SOURCES
-RTL := $(RELEASE_RTL:%=$(ECO_SOURCES)/%)
+RTL := $(RELEASE_RTL:%=$(ECO_SOURCES)/%) $(ADDED_RTL:%=$(ECO_SOURCES)/%)
 MODEL := $(ECO_SOURCES)/model/hhd_model_pkg.sv
 BENCH := $(ECO_SOURCES)/tb/lucuma_hhd_tb.sv
 else
@@ -113,11 +115,12 @@ $(KIT_READY): $(STAMPS)/kit.sum
 	scripts/kit_setup.sh $(KIT_SOURCE) $(PLATFORM_DIR)
 	touch $@
 
-# Patched sources of an ECO
-ifdef ECO
+# Patched sources of an ECO or a revision
+ifdef SOURCE_PATCHES
 # An ECO on a release that already carries an ECO applies that one's patches
-# first (ECO_BASE_PATCHES names its folder).
-ECO_PATCHES := $(foreach folder,$(ECO_BASE_PATCHES) eco/$(ECO),$(sort $(wildcard $(folder)/*.patch)))
+# first (ECO_BASE_PATCHES names its folder), and a revision applies its
+# folders in the order SOURCE_PATCHES gives.
+ECO_PATCHES := $(foreach folder,$(SOURCE_PATCHES),$(sort $(wildcard $(folder)/*.patch)))
 
 $(STAMPS)/sources.sum: FORCE | $(STAMPS)
 	@scripts/stamp.sh $@ $(ECO_PATCHES) $(RELEASE_RTL) model/hhd_model_pkg.sv tb/lucuma_hhd_tb.sv
@@ -139,8 +142,20 @@ $(RTL) $(MODEL) $(BENCH): patched-sources
 	@:
 endif
 
+# Kit cells that a revision's patches instantiate (RTL_KIT_CELLS) get
+# simulation models from the kit's Liberty for the project's own RTL runs;
+# tb/cells has the one that the released RTL uses.
+ifdef RTL_KIT_CELLS
+RTL_CELL_MODELS := $(ECO_SOURCES)/cells/kit_cells.sv
+MODELS += $(RTL_CELL_MODELS)
+
+$(RTL_CELL_MODELS): $(KIT_READY) scripts/clock_gate_models.tcl $(STAMPS)/sources.sum
+	mkdir -p $(@D)
+	tclsh scripts/clock_gate_models.tcl --cells "$(RTL_KIT_CELLS)" $@ $(CELL_LIBS)
+endif
+
 .PHONY: sources
-sources: $(RTL) $(MODEL) $(BENCH)
+sources: $(RTL) $(MODEL) $(BENCH) $(RTL_CELL_MODELS)
 
 # Synthesis
 # A configuration may have the export data registers clock-gated
@@ -312,10 +327,10 @@ ifdef SPARES
 endif
 
 # Checks
-lint:
+lint: $(RTL) $(RTL_CELL_MODELS)
 	$(LINT) $(RTL)
 
-bench: | $(LOGS)
+bench: $(BENCH_FILES) | $(LOGS)
 	status=0; \
 	for test in $(BENCH_TESTS); do \
 	    $(SIM) $(BENCH_FILES) +test=$$test 2>&1 | tee $(LOGS)/bench_$$test.log || status=1; \
@@ -323,7 +338,7 @@ bench: | $(LOGS)
 	exit $$status
 
 clean:
-	rm -rf $(STAMPS) $(LOGS) $(SYNTH_DIR) $(PNR_DIR) $(VIEWS_DIR) $(BUILD_DIR)/kit $(if $(ECO),$(ECO_SOURCES))
+	rm -rf $(STAMPS) $(LOGS) $(SYNTH_DIR) $(PNR_DIR) $(VIEWS_DIR) $(BUILD_DIR)/kit $(if $(SOURCE_PATCHES),$(ECO_SOURCES))
 
 include ci.mk
 include checks.mk

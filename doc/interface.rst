@@ -293,20 +293,22 @@ Seed bits above ``102 + w`` and offset bits above ``w - 1`` read as zero. The
 epoch length is held between a floor of ``4 * (1 + 32 * LEVELS)`` cycles, four
 times an export's length, and a cap of ``2^31 - 1``. A write below the floor
 stores the floor. After a core reset the staging and active lengths
-are 1,048,576 cycles (262,144 cycles, 2^18, in release 1.3.1), and all seeds
+are 1,048,576 cycles (262,144 cycles, 2^18, in releases 1.3.1 and 1.4), and all seeds
 and offsets are zero.
 
 PARAMS bits 15:8 give the metal revision of the layout: 1 in release 1.3.1
 and 0 in every earlier release. A metal-only change to a release raises it,
 so software can tell two builds on the same base masks apart. Bits 31:16
-read zero.
+read zero. Release 1.4 is a new base-layer revision that only gates the
+memory clocks, and its registers and reset values are release 1.3.1's,
+PARAMS included, so software cannot tell the two apart.
 
 ==================  =============================  ===============  ==============
 Release             EPOCH_LENGTH and EPOCH_ACTIVE  PARAMS (6        PARAMS (8
                     after a core reset             levels)          levels)
 ==================  =============================  ===============  ==============
 1.0 to 1.3          1,048,576 (0x0010_0000)        0x0000_0006      0x0000_0008
-1.3.1               262,144 (0x0004_0000)          0x0000_0106      (not built)
+1.3.1 and 1.4       262,144 (0x0004_0000)          0x0000_0106      (not built)
 ==================  =============================  ===============  ==============
 
 A write of COMMIT with bit 0 set marks the staging copy as pending. Say the

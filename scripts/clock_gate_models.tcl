@@ -3,8 +3,14 @@
 # reader leaves out. Layout resizes the gates, so every drive and flavor
 # needs one.
 #
-#   tclsh scripts/clock_gate_models.tcl OUTPUT.v LIBERTY...
+#   tclsh scripts/clock_gate_models.tcl [--cells "NAME..."] OUTPUT.v LIBERTY...
+#
+# With --cells, only the named gates get a model, and each must be found.
 
+set wanted {}
+if {[lindex $argv 0] eq "--cells"} {
+  set argv [lassign $argv -> wanted]
+}
 set argv [lassign $argv target]
 
 set gates {}
@@ -27,6 +33,15 @@ foreach liberty $argv {
 if {[dict size $gates] == 0} {
   puts stderr "no clock gates in $argv"
   exit 1
+}
+if {[llength $wanted] > 0} {
+  foreach cell $wanted {
+    if {![dict exists $gates $cell]} {
+      puts stderr "$cell is no clock gate of $argv"
+      exit 1
+    }
+  }
+  set gates [dict filter $gates script {cell value} {expr {$cell in $wanted}}]
 }
 
 set output [open $target w]
