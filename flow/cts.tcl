@@ -16,19 +16,42 @@ detailed_placement
 # The tree builder puts macros on an early tree of their own, which costs hold
 # buffers on every macro input. Their clock pins are taken off the clock here
 # and hung on the register tree once it is built.
+#
+# A configuration with memory_clock_gate has each macro clock pin driven by
+# its own clock gate of that master. The pins then stay on their gates, and
+# the gates' clock inputs are taken off the tree instead.
 set macro_clock_pins {}
+set macro_clock_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+    if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[info exists memory_clock_gate]} {
+      set pin [$inst getName]/[[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $memory_clock_gate
+          || [llength [$net getITerms]] != 2} {
+        error "macro clock pin $pin is not driven by a $memory_clock_gate of its own"
+      }
+      set gate [$driver getInst]
+      dict lappend macro_clock_gates $inst $gate
+      [$gate findITerm CLK] disconnect
+    } else {
       dict lappend macro_clock_pins $inst $iterm
       $iterm disconnect
     }
   }
 }
-puts "Clock pins of [dict size $macro_clock_pins] macros taken off the tree"
+if {[info exists memory_clock_gate]} {
+  puts "Clock gates of [dict size $macro_clock_gates] macros taken off the tree"
+} else {
+  puts "Clock pins of [dict size $macro_clock_pins] macros taken off the tree"
+}
 
 # Tree
 estimate_parasitics -placement
@@ -141,6 +164,102 @@ proc clock_input_net {inst} {
 # otherwise push it tens of microns away, which breaks the 60 ps clock slew.
 set leaf_master [$db findMaster $macro_clock_buffer]
 set halo [expr {round($macro_halo * [$block getDefUnits])}]
+
+# Site beside a macro pin, outside the halo on the macro edge nearest the pin,
+# for a cell of the given master
+proc beside_pin {macro pin master} {
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set box [$macro getBBox]
+  set halo $::halo
+  set gaps [list \
+    [list [expr {$pin_x - [$box xMin]}] [expr {[$box xMin] - $halo - [$master getWidth]}] $pin_y] \
+    [list [expr {[$box xMax] - $pin_x}] [expr {[$box xMax] + $halo}] $pin_y] \
+    [list [expr {$pin_y - [$box yMin]}] $pin_x [expr {[$box yMin] - $halo - [$master getHeight]}]] \
+    [list [expr {[$box yMax] - $pin_y}] $pin_x [expr {[$box yMax] + $halo}]]]
+  lassign [lindex [lsort -integer -index 0 $gaps] 0] gap x y
+  return [free_site $x $y [$master getWidth]]
+}
+
+# Parent of a macro's leaf: the tree net one level above the leaf that clocks
+# most of its capture flops
+proc leaf_parent {macro} {
+  set leaf_nets {}
+  foreach flop [capture_flops $macro] {
+    dict incr leaf_nets [[$flop findITerm CLK] getNet]
+  }
+  if {[dict size $leaf_nets] == 0} {
+    error "macro [$macro getName]: no flop captures its outputs"
+  }
+  set leaf_net [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_nets] 0]
+  set leaf_driver [[$leaf_net getFirstOutput] getInst]
+  set parent [clock_input_net [[[clock_input_net $leaf_driver] getFirstOutput] getInst]]
+  return [list $parent $leaf_driver]
+}
+
+# Memory clock gates as the leaves
+# Each gate takes the place of release 1.3's leaf buffer: its output keeps its
+# one macro pin, and it is fixed on the free site nearest that pin before
+# legalization. A gate's clock input loads its net with 6.8 fF, two and a half
+# times a BUFx12f's, and each counter macro has two, so with
+# memory_gate_driver_level set, a BUFx12f beside the macro drives its gates
+# from that many levels above the capture flops' leaf. The gates, the buffers
+# and their output nets are kept from every later repair.
+set gate_driver_level [expr {[info exists memory_gate_driver_level] ? $memory_gate_driver_level : 0}]
+dict for {macro gates} $macro_clock_gates {
+  lassign [leaf_parent $macro] parent leaf_driver
+  set source $parent
+  for {set level 1} {$level < $gate_driver_level} {incr level} {
+    set source [clock_input_net [[$source getFirstOutput] getInst]]
+  }
+
+  set pins {}
+  foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    $output setSigType CLOCK
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $macro} {
+        set pin $iterm
+      }
+    }
+    lappend pins $pin
+    lassign [beside_pin $macro $pin [$gate getMaster]] x y orient
+    $gate setOrient $orient
+    $gate setLocation $x $y
+    $gate setPlacementStatus FIRM
+    $output setDoNotTouch 1
+    set box [$gate getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  if {$gate_driver_level > 0} {
+    set name [$macro getName]_clock
+    set buffer [odb::dbInst_create $block $leaf_master ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    lassign [beside_pin $macro [lindex $pins 0] $leaf_master] x y orient
+    $buffer setOrient $orient
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+    $buffer setDoNotTouch 1
+    set box [$buffer getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set source $net
+  }
+  foreach gate $gates pin $pins {
+    [$gate findITerm CLK] connect $source
+    $gate setDoNotTouch 1
+    puts "[$macro getName]/[[$pin getMTerm] getName]: clock gate [$gate getName] on [$source getName],\
+      above [$leaf_driver getName]"
+  }
+  if {$gate_driver_level > 0} {
+    $source setDoNotTouch 1
+  }
+}
+
 dict for {macro pins} $macro_clock_pins {
   set leaf_nets {}
   foreach flop [capture_flops $macro] {
@@ -183,6 +302,38 @@ dict for {macro pins} $macro_clock_pins {
 }
 detailed_placement
 
+# Every macro clock pin must be driven by its own gate, and each gate must
+# drive that pin alone, from the tree. Checked once the gates are placed and
+# again after timing repair.
+proc check_memory_clock_gates {} {
+  set gated 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isClocked]} {
+        continue
+      }
+      set pin [$inst getName]/[[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        error "macro clock pin $pin is not connected"
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $::memory_clock_gate
+          || [llength [$net getITerms]] != 2 || [[[$driver getInst] findITerm CLK] getNet] eq "NULL"} {
+        error "macro clock pin $pin is not driven by a $::memory_clock_gate of its own on the tree"
+      }
+      incr gated
+    }
+  }
+  puts "Memory clock gates: $gated macro clock pins, each driven by its own gate"
+}
+if {[info exists memory_clock_gate]} {
+  check_memory_clock_gates
+}
+
 # Root delay
 # A configuration that must keep another release's insertion delay lists
 # buffers in clock_root_delay. They go in a chain between the clock port and
@@ -216,6 +367,10 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+
+if {[info exists memory_clock_gate]} {
+  check_memory_clock_gates
+}
 
 estimate_parasitics -placement
 report_stage_figures cts

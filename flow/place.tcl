@@ -10,8 +10,14 @@ global_placement -density $place_density -timing_driven -routability_driven
 
 # The legalizer takes a partial blockage as a full one, so the channel
 # blockages turn soft once global placement has spread the cells. DEF allows
-# a blockage to be soft or partial, not both.
+# a blockage to be soft or partial, not both. A configuration that sets
+# delete_channel_blockages deletes them instead, because the legalizer also
+# refuses the row segments beside a soft one.
 foreach blockage [$block getBlockages] {
+  if {[info exists delete_channel_blockages] && $delete_channel_blockages} {
+    odb::dbBlockage_destroy $blockage
+    continue
+  }
   $blockage setMaxDensity 0
   $blockage setSoft
 }

@@ -38,6 +38,9 @@ detailed_route -output_drc $pnr_dir/6_route_drc.rpt -verbose 1
 
 # Repair on extracted wires, with the allowances for sign-off's extraction
 add_macro_hold_allowance
+if {[info exists port_hold_allowance]} {
+  add_port_hold_allowance
+}
 run_hook route_repair
 check_antennas -report_file $pnr_dir/6_antenna.rpt
 

@@ -251,6 +251,46 @@ proc add_macro_hold_allowance {} {
   puts "Hold allowance of $::macro_hold_allowance ps on [llength $pins] macro clock pins"
 }
 
+# Extra hold uncertainty on the registers that capture from input ports, for
+# the repair on extracted wires. A configuration that sets
+# port_hold_allowance gets it where sign-off read the port paths' hold
+# further below the router than elsewhere.
+proc add_port_hold_allowance {} {
+  set block [ord::get_db_block]
+  set frontier {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {clk cfg_clk scan_en rst_n cfg_rst_n}} {
+      lappend frontier [$bterm getNet]
+    }
+  }
+  set pins {}
+  set seen {}
+  for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {![$iterm isInputSignal] || [dict exists $seen $cell] || [[$cell getMaster] isBlock]} {
+          continue
+        }
+        dict set seen $cell 1
+        if {[$cell findITerm CLK] ne "NULL"} {
+          lappend pins [get_pins [$cell getName]/CLK]
+          continue
+        }
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  set_clock_uncertainty -hold [expr {$::clock_hold_uncertainty + $::port_hold_allowance}] $pins
+  puts "Hold allowance of $::port_hold_allowance ps on [llength $pins] register clock pins behind input ports"
+}
+
 # Routing layers, once the floorplan has tracks
 if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
   set_routing_layers -signal $signal_layers -clock $clock_layers

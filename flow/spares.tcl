@@ -83,14 +83,19 @@ proc free_area {x y half} {
 }
 
 # Cluster cells in the order they are laid out, flops first
+# Cells of one function but another drive go on counting its suffix.
 set cluster_cells {}
+set suffix_count {}
 foreach {master_name count} $spare_mix {
   set master [$db findMaster $master_name]
   if {$master eq "NULL" || $master eq ""} {
     error "spare cell $master_name is not in the kit"
   }
+  set function [string tolower [regsub {x[0-9]+.*$} $master_name ""]]
   for {set index 0} {$index < $count} {incr index} {
-    lappend cluster_cells [list $master [string tolower [regsub {x[0-9]+.*$} $master_name ""]]_$index]
+    set number [expr {[dict exists $suffix_count $function] ? [dict get $suffix_count $function] : 0}]
+    dict set suffix_count $function [expr {$number + 1}]
+    lappend cluster_cells [list $master ${function}_$number]
   }
 }
 set cluster_cells [lsort -command {apply {{a b} {
