@@ -17,6 +17,9 @@ CELL_MODELS := $(CHECKS_DIR)/models/cells.v
 
 CLOCK_GATE_MODELS := $(CHECKS_DIR)/models/clock_gates.sv
 
+# A configuration has memory clock gates when its RTL adds the gate's wrapper.
+MEMORY_CLOCK_GATES := $(filter rtl/hhd_memory_clock_gate.sv,$(ADDED_RTL))
+
 $(CELL_MODELS): $(KIT_READY)
 	mkdir -p $(@D)
 	$(CELL_MODELS_FROM_LIBERTY) $(addprefix --lib ,$(CELL_LIBS)) -o $@ > $(@D)/models.log 2>&1
@@ -30,7 +33,7 @@ NETLIST_MODELS = $(CELL_MODELS) $(CLOCK_GATE_MODELS) $(sort $(wildcard tb/macros
 
 .PHONY: checks check-scan check-scan-fails check-scan-order-fails check-views check-views-fails check-reset check-reset-rtl check-reset-netlist \
 	check-reset-fails check-targets check-targets-fails equiv-synth equiv-layout equiv-layout-pair check-levels-fails \
-	check-drop-in check-drop-in-fails
+	check-drop-in check-drop-in-fails check-gates-fails check-power-gates-fails
 
 # An ECO's layout is proved against its resynthesized netlist, which
 # equiv-synth proves against the patched RTL. The direct proof needs the
@@ -42,7 +45,7 @@ EQUIV_LAYOUT := $(if $(ECO),equiv-layout-pair,equiv-layout)
 checks: check-scan check-scan-fails check-scan-order-fails check-reset check-reset-fails \
 	check-targets check-targets-fails check-views check-views-fails equiv-synth $(EQUIV_LAYOUT) check-levels-fails \
 	$(if $(ECO),equiv-release-differs) $(if $(REFERENCE_CONFIG),check-drop-in check-drop-in-fails) \
-	$(if $(ECO_BENCH_TESTS),check-bench-release-fails)
+	$(if $(ECO_BENCH_TESTS),check-bench-release-fails) $(if $(MEMORY_CLOCK_GATES),check-gates-fails check-power-gates-fails macro-clock-report)
 
 # Netlist of the layout
 $(LAYOUT_NETLIST): $(LAYOUT_DEF) scripts/write_netlist.tcl
@@ -100,7 +103,7 @@ reset_x = mkdir -p $(2); \
 
 check-reset: check-reset-rtl check-reset-netlist
 
-check-reset-rtl: $(RTL)
+check-reset-rtl: $(RTL) $(RTL_CELL_MODELS)
 	$(call reset_x,$(RTL) $(MODELS),$(CHECKS_DIR)/reset/rtl)
 
 check-reset-netlist: $(NETLIST) $(CELL_MODELS) $(CLOCK_GATE_MODELS)
@@ -231,6 +234,48 @@ check-levels-fails: $(BENCH_FILES)
 	grep -E '^BENCH FAIL' $(CHECKS_DIR)/levels_bad/bench.log
 	echo "testbench failed on a top fixed at $(WRONG_LEVELS) levels, as it must"
 
+# Memory clock gates
+# The read gates of every counter macro take the other bank's read enable, so
+# each read finds its macro's clock stopped and the testbench must fail.
+ifdef MEMORY_CLOCK_GATES
+GATES_BAD_DIR := $(CHECKS_DIR)/gates_bad
+SWAPPED_GATE_RTL := $(GATES_BAD_DIR)/hhd_counter_ram.sv $(GATES_BAD_DIR)/hhd_row.sv
+
+check-gates-fails: $(BENCH_FILES)
+	tclsh tests/cases/swap_read_gate_enable.tcl $(ECO_SOURCES) $(GATES_BAD_DIR)
+	if timeout 300 $(SIM) $(filter-out %/hhd_counter_ram.sv %/hhd_row.sv,$(BENCH_FILES)) $(SWAPPED_GATE_RTL) \
+	        +test=workload > $(GATES_BAD_DIR)/bench.log 2>&1; then \
+	    echo "testbench passed read gates enabled by the other bank"; exit 1; \
+	fi
+	grep -m 3 -E '^MISMATCH ' $(GATES_BAD_DIR)/bench.log
+	grep -E '^BENCH FAIL' $(GATES_BAD_DIR)/bench.log
+	echo "testbench failed on read gates enabled by the other bank, as it must"
+
+# The counter gates of the routed layout take the row's valid flags of the
+# read and write stages instead of their bank's enables. The testbench cannot
+# see that, because a macro ignores an edge while its enable is low, so the
+# sign-off's power check runs on the faulted DEF and its figure must exceed
+# the configuration's power goal.
+POWER_FAULT_DIR := $(CHECKS_DIR)/power_fault
+
+check-power-gates-fails: $(PNR_DIR)/6_final.def tests/cases/gate_on_valid.py
+	mkdir -p $(POWER_FAULT_DIR)
+	$(PYTHON) tests/cases/gate_on_valid.py $< $(POWER_FAULT_DIR)/6_final.def
+	signoff run $(SIGNOFF_CONFIG) --only power -D def=$(POWER_FAULT_DIR)/6_final.def \
+	    --out $(POWER_FAULT_DIR)/signoff -j $(THREADS) > $(POWER_FAULT_DIR)/signoff.log 2>&1 \
+	    || { tail -5 $(POWER_FAULT_DIR)/signoff.log; exit 1; }
+	python3 -c 'import json, sys, tomllib; \
+	    power = json.load(open(sys.argv[1]))["figures"]["power_mw"]; \
+	    limits = tomllib.load(open(sys.argv[2], "rb")); \
+	    bound = [goal["max"] for goal in limits["goal"] if goal["figure"] == "power_mw"][0]; \
+	    print(f"faulted gates: power_mw {power:.1f} against the goal of at most {bound}"); \
+	    sys.exit(0 if power > bound else 1)' $(POWER_FAULT_DIR)/signoff/report.json signoff/$(CONFIG).limits.toml
+	echo "power check failed the goal on gates enabled by any valid digest, as it must"
+else
+check-gates-fails check-power-gates-fails:
+	@echo "FAIL  $@: configuration $(CONFIG) has no memory clock gates"; exit 1
+endif
+
 # The released layout against the patched RTL
 # An ECO's proof means something only if the release it starts from is not
 # already equal to the patched RTL. The released layout is compared with the
@@ -269,3 +314,100 @@ check-bench-release-fails: $(RELEASE_NETLIST) $(CELL_MODELS) $(CLOCK_GATE_MODELS
 	echo "bench runs $(ECO_BENCH_TESTS) failed on the released netlist, as they must"
 endif
 endif
+
+# Macro clock pins
+# Each macro clock pin's arrival against its capture flops, the read loop's
+# and the macro inputs' worst paths, and the insertion delay, at SS and FF
+MACRO_CLOCK_DIR := $(CHECKS_DIR)/macro_clock
+
+.PHONY: macro-clock-report
+macro-clock-report: $(PNR_DIR)/6_final.odb scripts/macro_clock_report.tcl
+	mkdir -p $(MACRO_CLOCK_DIR)
+	for corner in slow fast; do \
+	    CORNER=$$corner MACRO_CLOCK_REPORT=$(MACRO_CLOCK_DIR)/$$corner.txt IN_DB=$< \
+	        SPEF=$(PNR_DIR)/6_final_$$corner.spef $(PNR) scripts/macro_clock_report.tcl \
+	        > $(MACRO_CLOCK_DIR)/$$corner.log 2>&1 || { tail -3 $(MACRO_CLOCK_DIR)/$$corner.log; exit 1; }; \
+	    grep -E '^(FAIL|macro_clock_report)' $(MACRO_CLOCK_DIR)/$$corner.log; \
+	done
+
+# Power over the traffic alone
+# The workload run is about half register set-up and drain, so the traffic
+# configuration of a release (signoff/CONFIG_traffic.toml) narrows the power
+# check to the window from the first to the last digest of that run. The probe
+# is bound into the block and watches its digest port. It runs the workload
+# with the plusargs that the release's own configuration gives its power
+# check, so the times are those of the sign-off's run. The sign-off also
+# appends the design description's +period_ns=0.735 after them, which the
+# testbench ignores because it reads the first +period_ns, so it is left out.
+TRAFFIC_DIR := $(CHECKS_DIR)/traffic
+TRAFFIC_WINDOW := $(TRAFFIC_DIR)/window.txt
+TRAFFIC_CONFIG := signoff/$(CONFIG)_traffic.toml
+
+.PHONY: traffic-window traffic-window-fails power-traffic
+
+workload_plusargs = python3 -c 'import sys, tomllib; \
+	run = tomllib.load(open(sys.argv[1], "rb"))["power"]["workload"]; \
+	print(" ".join("+" + word.lstrip("+") for word in run.split()))' $(SIGNOFF_CONFIG)
+
+traffic-window: $(BENCH_FILES) scripts/traffic_window.sv
+	mkdir -p $(TRAFFIC_DIR)
+	rm -f $(TRAFFIC_WINDOW)
+	plusargs="$$($(workload_plusargs))"; \
+	echo "workload run: $$plusargs"; \
+	timeout 300 $(SIM) $(BENCH_FILES) scripts/traffic_window.sv $$plusargs > $(TRAFFIC_DIR)/workload.log 2>&1 \
+	    || { grep -E '^(TRAFFIC WINDOW|MISMATCH|BENCH)' $(TRAFFIC_DIR)/workload.log; exit 1; }
+	grep -qx 'BENCH PASS' $(TRAFFIC_DIR)/workload.log
+	grep -E '^TRAFFIC WINDOW ' $(TRAFFIC_DIR)/workload.log | tee $(TRAFFIC_WINDOW)
+
+# $(call bad_traffic,NAME,PLUSARGS): the run must end in an error and give
+# no window.
+bad_traffic = log=$(TRAFFIC_DIR)/bad/$(1).log; \
+	if timeout 300 $(SIM) $(BENCH_FILES) scripts/traffic_window.sv $(2) > $$log 2>&1; then \
+	    echo "traffic window passed the run $(1)"; exit 1; \
+	fi; \
+	if grep -E '^TRAFFIC WINDOW (from_ns|to_ns|digests)' $$log; then \
+	    echo "traffic window gave a window for the run $(1)"; exit 1; \
+	fi; \
+	grep -E '^TRAFFIC WINDOW FAIL' $$log
+
+# The cfg_reset run has idle cycles among its digests, and a watchdog of 1 us
+# stops the workload run before its first digest.
+traffic-window-fails: $(BENCH_FILES) scripts/traffic_window.sv
+	mkdir -p $(TRAFFIC_DIR)/bad
+	$(call bad_traffic,idle_cycles,+test=cfg_reset)
+	plusargs="$$($(workload_plusargs))"; \
+	$(call bad_traffic,no_traffic,$$plusargs +watchdog_us=1)
+	echo "traffic window failed on a run with idle cycles and on a run without traffic, as it must"
+
+# Energy per digest is the window's energy over the digests that the probe
+# counted in it. The configuration's window must be the probe's.
+define traffic_power_report
+import json, sys, tomllib
+window_file, config_file = sys.argv[1:3]
+window = {}
+for line in open(window_file):
+    words = line.split()
+    window[words[2]] = float(words[3])
+power = tomllib.load(open(config_file, "rb"))["power"]
+for key in ("from_ns", "to_ns"):
+    if abs(power.get(key, -1.0) - window[key]) > 0.0005:
+        sys.exit(f"FAIL  {config_file}: {key} {power.get(key)} differs from the workload run's {window[key]:.3f}")
+if len(sys.argv) < 4:
+    sys.exit(0)
+figures = json.load(open(sys.argv[3]))["figures"]
+names = ["power_mw", "macro_power_mw", "clock_power_mw", "sequential_power_mw", "combinational_power_mw",
+         "leakage_power_mw", "internal_power_mw", "switching_power_mw", "pad_power_mw",
+         "workload_ns", "workload_energy_nj"]
+for name in names:
+    print(f"{name:24s} {figures.get(name, 'not reported')}")
+digests = int(window["digests"])
+print(f"{'window_ns':24s} {window['from_ns']:.3f} to {window['to_ns']:.3f}")
+print(f"{'window_digests':24s} {digests}")
+print(f"{'energy_per_digest_pj':24s} {figures['workload_energy_nj'] * 1000.0 / digests:.2f}")
+endef
+export traffic_power_report
+
+power-traffic: traffic-window
+	python3 -c "$$traffic_power_report" $(TRAFFIC_WINDOW) $(TRAFFIC_CONFIG)
+	signoff run $(TRAFFIC_CONFIG) --only power --out $(SIGNOFF_OUT)/traffic -j $(THREADS)
+	python3 -c "$$traffic_power_report" $(TRAFFIC_WINDOW) $(TRAFFIC_CONFIG) $(SIGNOFF_OUT)/traffic/report.json
