@@ -49,24 +49,23 @@ layout-checks: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/layout -j $(THREADS)
 
 # Landing checks
-# CI lays out the releases being closed, 1.3 and its metal-only ECO 1.3.1,
-# through detailed routing, and runs the function checks of every
-# configuration on the RTL. Releases 1.0, 1.0.1, 1.1 and 1.2 are signed off,
-# and make signoff rebuilds their netlists and layouts byte for byte, so their
-# layouts leave CI. Releases 1.0 and 1.0.1 are still routed here, because
-# release 1.3 takes its pins from release 1.0.1's LEF. Every step runs in one
-# of six lanes, its output goes to its own log, and the summary counts them.
+# CI lays out the release being closed, 1.4, through detailed routing, and
+# runs the function checks of every configuration on the RTL. Releases 1.0 to
+# 1.3.1 are signed off, and make signoff rebuilds their netlists and layouts
+# byte for byte, so their layouts leave CI. Releases 1.0 and 1.0.1 are still
+# routed here, because release 1.4 takes its pins from release 1.0.1's LEF.
+# Every step runs in one of four lanes, its output goes to its own log, and
+# the summary counts them.
 CI_CONFIGS := lucuma_hhd lucuma_hhd_levels8
 CI_FUNCTION_STEPS := function check-reset-rtl check-reset-fails check-levels-fails
 CI_FUNCTION_CHECKS_RELEASED := lock,design,bench
-CI_SPARES_CONFIG := lucuma_hhd_spares
-CI_ECO_CONFIG := lucuma_hhd_eco2
+CI_RELEASED_CONFIGS := lucuma_hhd_eco1 lucuma_hhd_1500 lucuma_hhd_spares lucuma_hhd_eco2
+CI_LOWPOWER_CONFIG := lucuma_hhd_lowpower
 CI_ROUTE_STEPS := finish gds
-# Router, slack and constraint checks of each routed layout
+# Router, slack and constraint checks of the routed layout
 CI_LAYOUT_CHECKS := constrained,exceptions,sdc,macros,grid,routing,slack
-CI_SPARES_STEPS := early check-floorplan check-floorplan-fails check-scan check-scan-fails check-reset-netlist \
-	check-targets check-targets-fails equiv-layout
-CI_ECO_STEPS := early equiv-synth equiv-layout-pair equiv-release-differs check-bench-release-fails
+CI_LOWPOWER_STEPS := early check-floorplan check-floorplan-fails check-scan check-scan-fails check-reset-netlist \
+	check-targets check-targets-fails equiv-synth equiv-layout check-gates-fails
 CI_DIR := build/ci
 CI_LOG := $(CI_DIR)/summary.txt
 CI_THREADS ?= 4
@@ -86,51 +85,38 @@ ci_lane = for config in $(1); do \
 	    done; \
 	done
 
-.PHONY: ci-route-base ci-route-spares ci-spares-layout-lane ci-spares-lane ci-route-eco ci-eco-layout-lane \
-	ci-eco-lane ci-function-lane
+.PHONY: ci-route-base ci-route-lowpower ci-lowpower-layout-lane ci-lowpower-lane ci-function-lane
 
 # Release 1.0's layout, release 1.0.1's ECO on it and its LEF
 ci-route-base:
 	$(call ci_lane,lucuma_hhd,finish)
 	$(call ci_lane,lucuma_hhd_eco1,finish views)
 
-ci-route-spares: ci-route-base
-	$(call ci_lane,$(CI_SPARES_CONFIG),$(CI_ROUTE_STEPS))
+ci-route-lowpower: ci-route-base
+	$(call ci_lane,$(CI_LOWPOWER_CONFIG),$(CI_ROUTE_STEPS))
 
-ci-spares-layout-lane: ci-route-spares
-	$(call ci_lane,$(CI_SPARES_CONFIG),layout-checks,LAYOUT_CHECKS=$(CI_LAYOUT_CHECKS))
+ci-lowpower-layout-lane: ci-route-lowpower
+	$(call ci_lane,$(CI_LOWPOWER_CONFIG),layout-checks,LAYOUT_CHECKS=$(CI_LAYOUT_CHECKS))
 
-ci-spares-lane: ci-route-spares
-	$(call ci_lane,$(CI_SPARES_CONFIG),$(CI_SPARES_STEPS))
+ci-lowpower-lane: ci-route-lowpower
+	$(call ci_lane,$(CI_LOWPOWER_CONFIG),$(CI_LOWPOWER_STEPS))
 
-# The metal-only ECO stage on release 1.3's routed database stops on any
-# router marker.
-ci-route-eco: ci-route-spares
-	$(call ci_lane,$(CI_ECO_CONFIG),$(CI_ROUTE_STEPS))
-
-ci-eco-layout-lane: ci-route-eco
-	$(call ci_lane,$(CI_ECO_CONFIG),layout-checks,LAYOUT_CHECKS=$(CI_LAYOUT_CHECKS))
-
-ci-eco-lane: ci-route-eco
-	$(call ci_lane,$(CI_ECO_CONFIG),$(CI_ECO_STEPS))
-
-# Function checks on the RTL: the full set for releases 1.0 and 1.1, and
-# lock, design and bench for the ECOs and the grade's configurations
+# Function checks on the RTL: the full set for releases 1.0 and 1.1 and for
+# release 1.4, and lock, design and bench for the ECOs and the grade's
+# earlier configurations
 ci-function-lane:
-	$(call ci_lane,$(CI_CONFIGS),$(CI_FUNCTION_STEPS))
-	$(call ci_lane,lucuma_hhd_eco1 lucuma_hhd_1500 $(CI_SPARES_CONFIG) $(CI_ECO_CONFIG),function,\
-	    FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS_RELEASED))
+	$(call ci_lane,$(CI_CONFIGS) $(CI_LOWPOWER_CONFIG),$(CI_FUNCTION_STEPS))
+	$(call ci_lane,$(CI_RELEASED_CONFIGS),function,FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS_RELEASED))
 
 ci:
 	mkdir -p "$$(readlink -m build)" $(CI_DIR)
 	: > $(CI_LOG)
 	start=$$(date +%s); \
-	for config in lucuma_hhd_eco1 $(CI_ECO_CONFIG); do \
+	for config in lucuma_hhd_eco1 lucuma_hhd_eco2 $(CI_LOWPOWER_CONFIG); do \
 	    $(MAKE) --no-print-directory CONFIG=$$config sources > $(CI_DIR)/sources-$$config.log 2>&1 \
 	        || { cat $(CI_DIR)/sources-$$config.log; exit 1; }; \
 	done; \
-	$(MAKE) --no-print-directory -j 6 ci-spares-layout-lane ci-spares-lane ci-eco-layout-lane ci-eco-lane \
-	    ci-function-lane || true; \
+	$(MAKE) --no-print-directory -j 4 ci-lowpower-layout-lane ci-lowpower-lane ci-function-lane || true; \
 	echo "CI time $$(( $$(date +%s) - start )) s" | tee -a $(CI_LOG)
 	sort -k2,2 -s $(CI_LOG) | grep -E '^(PASS|FAIL)'
 	passed=$$(grep -c '^PASS' $(CI_LOG) || true); \
@@ -139,11 +125,13 @@ ci:
 	test "$$failed" -eq 0 -a "$$passed" -gt 0
 
 # Released builds
-# Releases 1.0, 1.0.1, 1.1 and 1.2 must rebuild their synthesized netlists,
-# routed DEFs and release 1.0.1's LEF with the hashes of their records
-# (runs/released.sha256). The list with one hash changed must fail.
+# Releases 1.0 to 1.3.1 must rebuild their synthesized netlists, routed DEFs
+# and the LEFs of releases 1.0.1 and 1.3 with the hashes of their records
+# (runs/released.sha256). Release 1.3.1's netlist is the resynthesis of its
+# patched RTL, which its layout does not read, so it is made on its own. The
+# list with one hash changed must fail.
 RELEASED_HASHES := runs/released.sha256
-RELEASED_CONFIGS := lucuma_hhd lucuma_hhd_eco1 lucuma_hhd_levels8 lucuma_hhd_1500
+RELEASED_CONFIGS := lucuma_hhd lucuma_hhd_eco1 lucuma_hhd_levels8 lucuma_hhd_1500 lucuma_hhd_spares lucuma_hhd_eco2
 
 .PHONY: check-releases
 check-releases:
@@ -151,6 +139,8 @@ check-releases:
 	for config in $(RELEASED_CONFIGS); do \
 	    env -u PIN_REFERENCE_LEF $(MAKE) --no-print-directory CONFIG=$$config finish || exit 1; \
 	done
+	env -u PIN_REFERENCE_LEF $(MAKE) --no-print-directory CONFIG=lucuma_hhd_spares build/spares/views/lucuma_hhd.lef
+	env -u PIN_REFERENCE_LEF $(MAKE) --no-print-directory CONFIG=lucuma_hhd_eco2 synth
 	sha256sum --check --strict $(RELEASED_HASHES)
 	mkdir -p build/checks
 	awk 'NR == 1 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' \
