@@ -94,9 +94,16 @@ foreach inst $macros {
 set blockages [llength [$block getBlockages]]
 set counter_macros [llength [lsearch -all -inline -exact [lmap inst $macros {[$inst getMaster] getName}] $counter_master]]
 set channels_expected [expr {$counter_macros / 4 + 1}]
-result keepouts [expr {[llength $missing_halo] == 0 && [llength $rows_under] == 0
-                       && $blockages >= $channels_expected}] \
-  "[llength $missing_halo] macros without a ${macro_halo} um halo, [llength $rows_under] rows inside a halo, $blockages channel blockages of $channels_expected"
+set blockages_kept [expr {$blockages >= $channels_expected}]
+set blockage_text "$blockages channel blockages of $channels_expected"
+# A configuration whose placement deletes the channel blockages after global
+# placement must have none left in the placed design.
+if {[info exists delete_channel_blockages] && $delete_channel_blockages} {
+  set blockages_kept [expr {$blockages == 0}]
+  set blockage_text "$blockages channel blockages left of none, deleted after global placement"
+}
+result keepouts [expr {[llength $missing_halo] == 0 && [llength $rows_under] == 0 && $blockages_kept}] \
+  "[llength $missing_halo] macros without a ${macro_halo} um halo, [llength $rows_under] rows inside a halo, $blockage_text"
 
 # Taps within reach along every row
 set tap_misses 0
