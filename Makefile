@@ -325,6 +325,11 @@ ifdef SPARES
 	    openroad -exit -no_splash scripts/eco_picture.tcl > $(PICTURES_DIR)/spares.log 2>&1
 	grep 'ECO cells' $(PICTURES_DIR)/spares.log
 endif
+ifneq ($(filter rtl/hhd_memory_clock_gate.sv,$(ADDED_RTL)),)
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(PICTURES_DIR)/gates.png \
+	    openroad -exit -no_splash scripts/gates_picture.tcl > $(PICTURES_DIR)/gates.log 2>&1
+	grep -E '^(gates_picture|FAIL)' $(PICTURES_DIR)/gates.log
+endif
 
 # Checks
 lint: $(RTL) $(RTL_CELL_MODELS)

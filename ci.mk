@@ -85,7 +85,8 @@ ci_lane = for config in $(1); do \
 	    done; \
 	done
 
-.PHONY: ci-route-base ci-route-lowpower ci-lowpower-layout-lane ci-lowpower-lane ci-function-lane
+.PHONY: ci-route-base ci-route-lowpower ci-lowpower-layout-lane ci-lowpower-lane ci-function-lane \
+	ci-lowpower-function-lane
 
 # Release 1.0's layout, release 1.0.1's ECO on it and its LEF
 ci-route-base:
@@ -105,8 +106,11 @@ ci-lowpower-lane: ci-route-lowpower
 # release 1.4, and lock, design and bench for the ECOs and the grade's
 # earlier configurations
 ci-function-lane:
-	$(call ci_lane,$(CI_CONFIGS) $(CI_LOWPOWER_CONFIG),$(CI_FUNCTION_STEPS))
+	$(call ci_lane,$(CI_CONFIGS),$(CI_FUNCTION_STEPS))
 	$(call ci_lane,$(CI_RELEASED_CONFIGS),function,FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS_RELEASED))
+
+ci-lowpower-function-lane:
+	$(call ci_lane,$(CI_LOWPOWER_CONFIG),$(CI_FUNCTION_STEPS))
 
 ci:
 	mkdir -p "$$(readlink -m build)" $(CI_DIR)
@@ -116,7 +120,8 @@ ci:
 	    $(MAKE) --no-print-directory CONFIG=$$config sources > $(CI_DIR)/sources-$$config.log 2>&1 \
 	        || { cat $(CI_DIR)/sources-$$config.log; exit 1; }; \
 	done; \
-	$(MAKE) --no-print-directory -j 4 ci-lowpower-layout-lane ci-lowpower-lane ci-function-lane || true; \
+	$(MAKE) --no-print-directory -j 4 ci-lowpower-layout-lane ci-lowpower-lane ci-function-lane \
+	    ci-lowpower-function-lane || true; \
 	echo "CI time $$(( $$(date +%s) - start )) s" | tee -a $(CI_LOG)
 	sort -k2,2 -s $(CI_LOG) | grep -E '^(PASS|FAIL)'
 	passed=$$(grep -c '^PASS' $(CI_LOG) || true); \
