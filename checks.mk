@@ -33,7 +33,8 @@ NETLIST_MODELS = $(CELL_MODELS) $(CLOCK_GATE_MODELS) $(sort $(wildcard tb/macros
 
 .PHONY: checks check-scan check-scan-fails check-scan-order-fails check-views check-views-fails check-reset check-reset-rtl check-reset-netlist \
 	check-reset-fails check-targets check-targets-fails equiv-synth equiv-layout equiv-layout-pair check-levels-fails \
-	check-drop-in check-drop-in-fails check-gates-fails check-power-gates-fails
+	check-drop-in check-drop-in-fails check-gates-fails check-power-gates-fails check-gate-activity \
+	check-gate-activity-fails
 
 # An ECO's layout is proved against its resynthesized netlist, which
 # equiv-synth proves against the patched RTL. The direct proof needs the
@@ -45,7 +46,8 @@ EQUIV_LAYOUT := $(if $(ECO),equiv-layout-pair,equiv-layout)
 checks: check-scan check-scan-fails check-scan-order-fails check-reset check-reset-fails \
 	check-targets check-targets-fails check-views check-views-fails equiv-synth $(EQUIV_LAYOUT) check-levels-fails \
 	$(if $(ECO),equiv-release-differs) $(if $(REFERENCE_CONFIG),check-drop-in check-drop-in-fails) \
-	$(if $(ECO_BENCH_TESTS),check-bench-release-fails) $(if $(MEMORY_CLOCK_GATES),check-gates-fails check-power-gates-fails macro-clock-report)
+	$(if $(ECO_BENCH_TESTS),check-bench-release-fails) $(if $(MEMORY_CLOCK_GATES),check-gates-fails check-power-gates-fails check-gate-activity \
+	check-gate-activity-fails macro-clock-report)
 
 # Netlist of the layout
 $(LAYOUT_NETLIST): $(LAYOUT_DEF) scripts/write_netlist.tcl
@@ -271,8 +273,36 @@ check-power-gates-fails: $(PNR_DIR)/6_final.def tests/cases/gate_on_valid.py
 	    print(f"faulted gates: power_mw {power:.1f} against the goal of at most {bound}"); \
 	    sys.exit(0 if power > bound else 1)' $(POWER_FAULT_DIR)/signoff/report.json signoff/$(CONFIG).limits.toml
 	echo "power check failed the goal on gates enabled by any valid digest, as it must"
+
+# Every edge of every memory clock must fall in a cycle whose enable is high.
+# The testbench cannot see an extra edge, because a macro ignores it while
+# its enable is low, so a probe bound into each gate counts them in the
+# workload run. The same run with every gate's test enable held high must
+# fail.
+GATE_ACTIVITY_DIR := $(CHECKS_DIR)/gate_activity
+gate_activity_run = timeout 300 $(SIM) $(1) scripts/gate_activity.sv +test=workload > $(2) 2>&1
+
+check-gate-activity: $(BENCH_FILES) scripts/gate_activity.sv
+	mkdir -p $(GATE_ACTIVITY_DIR)
+	$(call gate_activity_run,$(BENCH_FILES),$(GATE_ACTIVITY_DIR)/workload.log) \
+	    || { grep -m 5 -E '^(GATE ACTIVITY FAIL|MISMATCH|BENCH)' $(GATE_ACTIVITY_DIR)/workload.log; exit 1; }
+	grep -qx 'BENCH PASS' $(GATE_ACTIVITY_DIR)/workload.log
+	test "$$(grep -c '^GATE ACTIVITY .*every one enabled' $(GATE_ACTIVITY_DIR)/workload.log)" -eq 38
+	echo "38 memory clock gates, every edge enabled"
+
+check-gate-activity-fails: $(BENCH_FILES) scripts/gate_activity.sv
+	mkdir -p $(GATE_ACTIVITY_DIR)/open
+	sed 's/\.SE(test_enable)/.SE(1'"'"'b1)/' $(filter %/hhd_memory_clock_gate.sv,$(BENCH_FILES)) \
+	    > $(GATE_ACTIVITY_DIR)/open/hhd_memory_clock_gate.sv
+	grep -q "SE(1'b1)" $(GATE_ACTIVITY_DIR)/open/hhd_memory_clock_gate.sv
+	if $(call gate_activity_run,$(filter-out %/hhd_memory_clock_gate.sv,$(BENCH_FILES)) \
+	        $(GATE_ACTIVITY_DIR)/open/hhd_memory_clock_gate.sv,$(GATE_ACTIVITY_DIR)/open/workload.log); then \
+	    echo "gate activity passed gates held open"; exit 1; \
+	fi
+	grep -m 3 -E '^GATE ACTIVITY FAIL' $(GATE_ACTIVITY_DIR)/open/workload.log
+	echo "gate activity failed on gates held open, as it must"
 else
-check-gates-fails check-power-gates-fails:
+check-gates-fails check-power-gates-fails check-gate-activity check-gate-activity-fails:
 	@echo "FAIL  $@: configuration $(CONFIG) has no memory clock gates"; exit 1
 endif
 

@@ -65,7 +65,8 @@ CI_ROUTE_STEPS := finish gds
 # Router, slack and constraint checks of the routed layout
 CI_LAYOUT_CHECKS := constrained,exceptions,sdc,macros,grid,routing,slack
 CI_LOWPOWER_STEPS := early check-floorplan check-floorplan-fails check-scan check-scan-fails check-reset-netlist \
-	check-targets check-targets-fails equiv-synth equiv-layout check-gates-fails
+	check-targets check-targets-fails equiv-synth equiv-layout check-gates-fails check-gate-activity \
+	check-gate-activity-fails
 CI_DIR := build/ci
 CI_LOG := $(CI_DIR)/summary.txt
 CI_THREADS ?= 4
