@@ -15,8 +15,12 @@ slack check, and S13 to S17 its sign-off, recorded under ``lucuma_hhd_1500``.
 Runs R16 and R17 are layouts of release 1.3 and E4 and E5 the metal-only
 ECO stage of release 1.3.1, with WNS and hold from the router, and S18 to S21
 their sign-off, recorded under ``lucuma_hhd_spares`` and ``lucuma_hhd_eco2``.
+Runs R18 to R20 are layouts of release 1.4, with WNS and hold from the
+router and, where it ran, from the sign-off command's slack check, P1 and P2
+its power over the workload's traffic beside release 1.3.1's, and S22 and
+S23 its sign-off, recorded under ``lucuma_hhd_lowpower``.
 The landing-check runs are in the records of their releases (C1 to C3 in
-r18, C4 and C5 in r21).
+r18, C4 and C5 in r21, C6 in r23).
 
 .. list-table::
    :header-rows: 1
@@ -440,6 +444,76 @@ r18, C4 and C5 in r21).
      - 0
      - 16,613
      - `r21_spares_eco2_signoff`_
+   * - R18
+     - uncommitted on a2fadf7, gates on the leaf parent
+     - GDS
+     - +22.7 (router)
+     - 0
+     - +6.6 (router)
+     - 0
+     - 0
+     - -
+     - `r22_lowpower_layout`_
+   * - R19
+     - uncommitted on a2fadf7, the gates' own buffers
+     - GDS, sign-off timing and power
+     - +18.4
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - -
+     - `r22_lowpower_layout`_
+   * - R20
+     - 5b9122a, release 1.4
+     - GDS, own checks, sign-off slack and power
+     - +18.4
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - -
+     - `r22_lowpower_layout`_
+   * - P1
+     - release 1.3.1, rebuilt
+     - power over the traffic, 248.3 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `r22_lowpower_layout`_
+   * - P2
+     - 5b9122a, release 1.4, R20
+     - power over the traffic, 170.5 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `r22_lowpower_layout`_
+   * - S22
+     - a7b04c8, release 1.4, clean checkout
+     - whole sign-off, PASS, recorded
+     - +18.4
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 16,893
+     - `r23_lowpower_signoff`_
+   * - S23
+     - a7b04c8, release 1.4, S22's build
+     - release sign-off, PASS
+     - +18.4
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 16,893
+     - `r23_lowpower_signoff`_
 
 Record `r15_digest_hold`_ ran no layout. It timed the digest inputs of S8's and
 S10's builds at FF with both extractions and both reference registers, and
@@ -466,3 +540,5 @@ found why the layout reads their hold better than sign-off.
 .. _r19_spares_layout: r19_spares_layout.rst
 .. _r20_eco2: r20_eco2.rst
 .. _r21_spares_eco2_signoff: r21_spares_eco2_signoff.rst
+.. _r22_lowpower_layout: r22_lowpower_layout.rst
+.. _r23_lowpower_signoff: r23_lowpower_signoff.rst

@@ -74,6 +74,21 @@ lucuma_hhd_levels8,setup_slack_ns,0.05657
 lucuma_hhd_levels8,synth_cells,102270
 lucuma_hhd_levels8,timed_endpoints,120350
 lucuma_hhd_levels8,wire_length_um,811634
+lucuma_hhd_lowpower,bench_digests_per_cycle,1
+lucuma_hhd_lowpower,bench_update_latency_cycles,13
+lucuma_hhd_lowpower,cell_area_um2,16892.9
+lucuma_hhd_lowpower,core_area_um2,32502
+lucuma_hhd_lowpower,die_area_um2,34121.4
+lucuma_hhd_lowpower,excepted_endpoints,3724
+lucuma_hhd_lowpower,exceptions,8
+lucuma_hhd_lowpower,hold_slack_ns,0.00312
+lucuma_hhd_lowpower,max_delays_ns,0.666
+lucuma_hhd_lowpower,period_ns,0.666
+lucuma_hhd_lowpower,power_mw,120.944
+lucuma_hhd_lowpower,setup_slack_ns,0.018376
+lucuma_hhd_lowpower,synth_cells,82284
+lucuma_hhd_lowpower,timed_endpoints,98220
+lucuma_hhd_lowpower,wire_length_um,625859
 lucuma_hhd_spares,bench_digests_per_cycle,1
 lucuma_hhd_spares,bench_update_latency_cycles,13
 lucuma_hhd_spares,cell_area_um2,16612.6
