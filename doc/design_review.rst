@@ -395,3 +395,56 @@ SLVT share and utilization, and the two-step equivalence were found sound.
      - CI lays out only the releases being closed, and the byte-for-byte
        rebuild of the released layouts moves to make signoff.
      - CI time and peak memory in the runs table (C4)
+
+Release 1.4: memory clock gating
+--------------------------------
+
+The plan's section on the low-power revision was read with the memories'
+Liberty views, the released clock tree stage and the sign-off command's help
+pages. The power budget, the read loop's timing with gated macro clocks,
+scan, reset and the drop-in were worked through. The enable timing, the
+drop-in claim and the drop share gave no failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LP-1
+     - The register clock gate is an ICGx2. Into one macro clock pin and a
+       few um of wire, about 27 fF, it gives about 100 ps of slew at
+       typical, against the 60 ps clock-pin limit, so all 38 gated pins
+       would fail the clocks check.
+     - high
+     - The memory gates are an ICGx8DC (about 28 ps), in a wrapper of their
+       own, and the layout keeps them from resizing.
+     - sign-off clocks and electrical checks of release 1.4 (S22)
+   * - LP-2
+     - The released tree stage takes every macro clock pin off the tree and
+       hangs each macro on a BUFx12f leaf. Kept as it is, it cuts the pins
+       from their gates and the power stays at 236.5 mW. Dropped, each pin
+       lands a gate delay late, about 41 ps at FF against +4.5 ps of hold on
+       1,404 macro inputs.
+     - high
+     - The gate is the macro's leaf, fixed beside its pin, and the stage
+       stops unless every macro clock pin is driven by its own gate alone.
+       Because a gate's clock input is 6.8 fF, each macro's gates hang on a
+       BUFx12f of their own one level higher (design plan, Release 1.4).
+       Each pin's arrival is reported against its capture flops.
+     - the clock stage's gate check; ``make macro-clock-report``; sign-off
+       slack at SS and FF and the power figure (S22)
+   * - LP-3
+     - The workload is half idle, so 1.4 should draw about 120 mW, not
+       160 mW, and gates enabled by any valid digest (about 156 mW) would
+       pass a 170 mW goal. The testbench cannot see such a gate.
+     - high
+     - The goal is ``power_mw`` at most 135 mW, a hand-made fault with gates
+       on the valid flags must fail it, and the README gives both releases
+       over the five epochs of traffic alone.
+     - sign-off power and goals checks (S22); ``make
+       check-power-gates-fails``; ``make check-gate-activity`` for a gate
+       held open; the traffic-window runs P1 and P2

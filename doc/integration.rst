@@ -29,9 +29,9 @@ and the open items below say what the sign-off rests on.
 Views
 -----
 
-==========================  ============  ==============================================
+==========================  ============  ===================================================
 View                        Make target   File
-==========================  ============  ==============================================
+==========================  ============  ===================================================
 GDS                         ``gds``       ``build/pnr/6_final.gds``
 Routed netlist              ``finish``    ``build/pnr/6_final.v``
 SPEF, slow, typical, fast   ``finish``    ``build/pnr/6_final_CORNER.spef``
@@ -41,7 +41,7 @@ LEF abstract                ``views``     ``build/views/lucuma_hhd.lef``
 Liberty timing model        ``views``     ``build/views/lucuma_hhd_CORNER.lib``
 Synthesized netlist         ``synth``     ``build/synth/lucuma_hhd.v``
 Scan chain order            ``handoff``   ``build/views/lucuma_hhd_scan_chains.txt``
-==========================  ============  ==============================================
+==========================  ============  ===================================================
 
 ``make handoff`` builds all of these, checks the LEF and Liberty views against
 the routed layout, and copies them into ``build/handoff``. The Liberty models
@@ -162,12 +162,12 @@ block has no retiming stage at the pins.
 Clocks and resets
 -----------------
 
-=============  ============  ==========  ==========  =======================
+=============  ============  ==========  ==========  ========================
 Clock          Port          Functional  Scan shift  Setup / hold uncertainty
-=============  ============  ==========  ==========  =======================
+=============  ============  ==========  ==========  ========================
 core           ``clk``       735 ps      10 ns       25 / 8 ps
 configuration  ``cfg_clk``   5 ns        10 ns       150 / 8 ps
-=============  ============  ==========  ==========  =======================
+=============  ============  ==========  ==========  ========================
 
 Release 1.2 runs the core clock at 666 ps and keeps everything else in this
 table. The two clocks are asynchronous to each other. Only the register port crosses
@@ -605,6 +605,77 @@ The chip must verify these again with the new views:
   order are unchanged, but the logic in the register unit is not.
 
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3.1 with every memory clock pin gated by its own
+enable, a new base-layer revision for the same socket (design plan, Release
+1.4). Its function, registers, reset values and PARAMS (0x0000_0106) are
+release 1.3.1's, so software sees no difference. Its hand-off set comes
+from ``make handoff CONFIG=lucuma_hhd_lowpower`` into
+``build/lowpower/handoff`` and replaces release 1.3.1's. The LEF is
+compared with release 1.3's for size, pin names, every signal pin shape and
+the supply ports on every build (``make check-drop-in``), and release 1.3.1's
+LEF is release 1.3's byte for byte. Inside the outline everything below M8
+is laid out afresh: placement, clock tree, spares and routing. M8 and M9
+carry the same straps.
+
+=========================================  =====================  =====================
+Item                                       Release 1.3.1 (S20)    Release 1.4 (S22)
+=========================================  =====================  =====================
+Setup at SS, hold at FF                    +34.2, +4.5 ps         +18.4, +3.1 ps
+Mean clock arrival at the registers, SS    277.1 ps               286.9 ps
+Mean clock arrival at the registers, FF    168.2 ps               174.6 ps
+Clock skew, port-register skew             43.4, 22.3 ps          47.4, 22.4 ps
+Workload power                             236.5 mW               120.9 mW
+Power over the traffic alone               248.3 mW (P1)          170.5 mW (P2)
+Block drop, VDD / VSS                      0.82% / 0.79%          0.42% / 0.42%
+SLVT share                                 6.0%                   4.5%
+Placed cells, spares among them            101,884, 1,484         103,483, 2,010
+=========================================  =====================  =====================
+
+The insertion delay rose by 9.8 ps at SS and 6.4 ps at FF, within the
+10 ps that the drop-in allows. A chip tree balanced to release 1.3's views
+needs no change for it, but the chip's own hold margin on the block's ports
+should be read again with 1.4's views. Each macro pin's arrival against its
+capture flops, at SS and FF, is written by ``make macro-clock-report`` into
+``build/lowpower/checks/macro_clock``, beside release 1.3's from the same
+target with ``CONFIG=lucuma_hhd_spares``.
+
+The skew figure spans the earliest and the latest clock sinks. In releases
+1.3 and 1.4 the earliest are the key-store macros' clock pins, which the
+tree reaches about 20 ps (1.3) and 40 ps (1.4) before their capture flops at
+FF, and the latest are flops of the row units and the export.
+From release 1.2 to 1.3 the earliest sink stayed at 158.9 ps at FF, the
+key-store macro ``u_ram_high``, and the latest flop moved from 192.1 to
+202.1 ps, a stage-8 register of row 0 beside the counter macros, by the
+router's extraction (``make macro-clock-report`` on both builds). The spare
+flops (latest 197.7 ps) and the gated export registers (188.3 ps) are not
+the extremes. The rise therefore lies in the spread that release 1.3's
+rebuilt tree gave the row units' registers (20.8 ps in release 1.2, 36.1 ps
+in 1.3), not in either addition. Release 1.4 keeps it: its flops span 170.4
+to 209.9 ps at FF and its key-store pins stand at 161.0 ps.
+
+For the chip's power budget, use the traffic figure: at one digest a cycle
+the block draws about 171 mW, 113.6 pJ a digest, against 248 mW and
+165.3 pJ for release 1.3.1. The workload run's 120.9 mW is half idle. At
+170.5 mW, about 244 mA, the chip grid's 34 mOhm per rail drops about 8.3 mV
+(1.19%), and the block's own drop scales from 0.42% to about 0.59%, about
+1.8% per rail in all, against 2.47% for release 1.3.1 at its workload
+figure.
+
+The chip must verify these again with the new views:
+
+- Chip timing with release 1.4's netlist, SPEF and Liberty views, which the
+  view check compares with the block's own port timing within 2 ps.
+- Its power and grid budget with the new figures above. The macro power is
+  an estimate from typical-only views that charge a fixed energy per edge.
+- DRC and LVS with the new GDS.
+- Scan patterns for the new netlist. The chains keep their ports, clocks and
+  lengths, the 38 memory gates open in shift mode through ``scan_en``, and
+  the scan order list names the 134 spare flops as outside every chain.
+
+
 Stock-rule DRC markers
 ----------------------
 
@@ -614,25 +685,26 @@ blocks do not break. Markers of the rules that stock blocks also break are
 counted but not judged. ``scripts/drc_rules.py`` lists them by rule from the
 sign-off's drc output folders. Releases 1.0.1 and 1.2 share 68 of their sampled windows.
 
-============  =============  ===========  ===========
-Rule          Release 1.0.1  Release 1.2  Release 1.3
-============  =============  ===========  ===========
-GATE.S.1      22             33           55
-LIG.LISD.S.7  102            102          266
-LIG.S.4-5     7,243          7,455        7,419
-M1.S.2        7,447          7,654        7,557
-M4.S.3        31             59           54
-M4.S.4        21             39           34
-M4.S.5        2,677          3,380        2,863
-M5.S.5        435            580          514
-V0.S.1        39             49           90
-V2.M3.AUX.2   4,361          8,888        8,912
-V4.M5.AUX.2   8,952          18,042       18,080
-V5.M6.AUX.2   9,558          13,382       11,729
-V6.M7.AUX.2   6,822          26,820       26,601
-V7.M8.AUX.2   35,058         70,372       69,893
-Total         82,768         156,855      154,067
-============  =============  ===========  ===========
+===============  =============  ===========  ===========  ===========
+Rule             Release 1.0.1  Release 1.2  Release 1.3  Release 1.4
+===============  =============  ===========  ===========  ===========
+GATE.S.1         22             33           55           0
+GATE.ACTIVE.S.4  0              0            0            1
+LIG.LISD.S.7     102            102          266          936
+LIG.S.4-5        7,243          7,455        7,419        6,197
+M1.S.2           7,447          7,654        7,557        6,252
+M4.S.3           31             59           54           52
+M4.S.4           21             39           34           26
+M4.S.5           2,677          3,380        2,863        1,163
+M5.S.5           435            580          514          193
+V0.S.1           39             49           90           266
+V2.M3.AUX.2      4,361          8,888        8,912        8,757
+V4.M5.AUX.2      8,952          18,042       18,080       17,758
+V5.M6.AUX.2      9,558          13,382       11,729       8,781
+V6.M7.AUX.2      6,822          26,820       26,601       26,142
+V7.M8.AUX.2      35,058         70,372       69,893       68,762
+Total            82,768         156,855      154,067      145,286
+===============  =============  ===========  ===========  ===========
 
 Most of the rise comes from release 1.2's denser grid below M8. The AUX.2
 rules mark each cut of the grid's via arrays, so they follow the strap
@@ -652,6 +724,14 @@ registers, V0.S.1 from 49 to 90. The table comes from ``scripts/drc_rules.py``
 on the drc folders of S18 and of drc-only sign-off runs on the rebuilt
 releases 1.0.1 and 1.2, whose totals equal those of S11 and S14 (run record
 r21).
+
+Release 1.4 (S22) keeps the grid, so the via rules stay near release 1.3's.
+Its 67 clusters bring 134 tie cells and its 38 memory gates are large clock
+gates, which raised LIG.LISD.S.7 to 936 and V0.S.1 to 266, and one
+GATE.ACTIVE.S.4 marker appeared where GATE.S.1 went to none. We did not check
+which of its sampled windows are release 1.3's, so the cell rules
+(LIG.S.4-5, M1.S.2, M4.S.5) are compared only loosely. The column comes from ``scripts/drc_rules.py`` on S22's drc
+folder.
 
 A chip DRC on the whole GDS shows the same rules over the whole die, several
 times the sampled counts. Stock ASAP7 blocks break them too, so they can be

@@ -1962,6 +1962,219 @@ after writes, in the first cycle after each reset ends. It fails on release
 1.3's routed netlist in gate-level simulation (``make check-bench-release-fails``)
 and passes on release 1.3.1's.
 
+Release 1.4: memory clock gating
+--------------------------------
+
+Release 1.3.1 draws 236.5 mW on the workload run (S20), and 145.6 mW of it
+is the internal power of the 18 counter macros. The kit's views of both
+memories charge 1.345 pJ on every edge of every clock pin, whatever the
+enables say, so a counter macro's two clock pins cost 4 x 1.345 pJ x 1.50 GHz
+= 8.1 mW in every cycle. Yet a row reads one of its two banks in a cycle and
+writes one, and the key store is idle in most cycles. Release 1.4 gates each
+macro clock pin with its own enable. It is a new base-layer revision for
+release 1.3.1's socket: the function, the registers and their reset values
+(PARAMS reads 0x0000_0106), the outline, every pin, the M8 and M9 straps and
+the grid below M8 stay as they are, and the layout is done afresh
+(``make CONFIG=lucuma_hhd_lowpower``, build folder ``build/lowpower``).
+
+The RTL is ``rtl/`` with the patches of both ECOs and a patch of its own,
+``revisions/lowpower/rtl.patch``, which is no ECO. The locked testbench and
+model, with the two ECO patches, are its reference and do not change.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+``hhd_row`` registers each bank's read enable in stage 4 and its write enable
+in stage 7, one cycle before the macro edge that uses them, and the key
+store registers its chip enable the same way. The patch puts the gates in
+the memory wrappers, where these enables already arrive:
+
+==============================  ===========================  ======
+Macro pin                        Gate enable                  Gates
+==============================  ===========================  ======
+Counter macro ``rclk``           ``s4_read_enable[bank]``     18
+Counter macro ``wclk``           ``s7_write_enable[bank]``    18
+Key-store macro ``clk``          ``ram_enable``               2
+==============================  ===========================  ======
+
+The macro's own enable pins keep their signals, so a gated edge is one that
+the macro would have ignored, and the bank multiplexer still masks the held
+read data of the unread bank. Each gate is the module ``hhd_memory_clock_gate``
+around an ICGx8DC, with its test enable on ``scan_en`` like every other gate
+of the block, so the memories are clocked in every shift cycle as before. The
+register gates' ICGx2 would give about 100 ps of slew into a macro clock pin
+and its few um of wire at typical, against the 60 ps limit (design review
+LP-1); the ICGx8DC gives about 28 ps. Synthesis keeps the instantiated gates,
+and the layout keeps them from resizing.
+
+Each enable is a flop output with nearly a full cycle to reach its gate, and
+the gate's latch closes on the rising edge, so the enable needs setup and
+hold at the gate like any flop-to-flop path. On release 1.4's layout (R20,
+the router's extraction) the worst gating setup at SS is +278.4 ps, on the
+key store's enable, and the worst gating hold at FF +65.6 ps, because the
+gates' clock inputs sit a buffer above the enable flops' leaves. In reset every enable is low and
+the macros see no edge, which they do not need.
+
+Clock leaves
+~~~~~~~~~~~~
+
+Release 1.3's tree stage takes every macro clock pin off the tree and hangs
+each macro on a BUFx12f leaf of its own, one level above the leaves of the
+flops that capture its read data (design plan, Clock tree). In 1.4 the gate
+is the macro's leaf (design review LP-2). The stage takes the gates' clock
+inputs off the tree instead of the macro pins, builds the tree, and then
+fixes each gate on the free site nearest its own macro pin. It stops if a
+macro clock pin is driven by anything but its own gate, or if a gate drives
+anything else, once after the gates are placed and again after timing
+repair.
+
+The plan was to hang each gate's clock input where the leaf buffer's input
+was. An ICGx8DC's clock input is 6.8 fF against the BUFx12f's 2.7 fF, and a
+counter macro has two gates, so in the first layout (run R18) one tree net
+carried twelve gates, 82 fF of pins and their wires, and the flops below it
+came up to 60 ps late. The clock skew at FF rose to about 85 ps and hold
+repair added about 3,800 buffers. Each macro's two gates now hang on a
+BUFx12f of their own, fixed beside the macro and hung one level higher, on
+the net above the capture flops' leaf parent. A macro then loads the tree
+with one buffer input, as in release 1.3, and its pins lie one buffer and
+one gate below that net, as the capture flops lie two buffers below it. With
+the buffer on the parent net instead, the hold misses before repair were 11%
+worse and setup 6 ps worse at the tree stage.
+
+The stage reports each macro pin's arrival against the mean arrival of its
+capture flops at SS and FF, with release 1.3's beside it
+(``make macro-clock-report``, integration notes). By the router's extraction
+every macro pin of release 1.4 arrives 9 to 63 ps before its capture flops
+at SS and 1 to 43 ps before them at FF, where release 1.3's came 6 to 38 ps
+early at SS and between 24 ps early and 3 ps late at FF. The key-store
+macros are the earliest in both. The read loop (macro clock, read data, bank
+multiplexer, R1 register) keeps +224.0 ps of setup at SS against release
+1.3's +236.0 ps, and the macro inputs' worst hold at FF is +12.6 ps against
++11.0 ps, both before sign-off's allowances.
+
+Port hold
+~~~~~~~~~
+
+Sign-off read hold on the paths from the digest, scan and configuration
+inputs 5.6 ps below the router's own figure in run R19, where elsewhere the
+two agree within about 2 ps (run record r08), and the worst of them came to
++0.9 ps at FF. The repair on extracted wires therefore puts 5 ps of extra
+hold uncertainty on the 180 registers behind input ports
+(``port_hold_allowance``), as it does on the macro clock pins. In run R20
+sign-off's worst hold became +3.1 ps, with setup, power and the cell count
+unchanged within 0.1%.
+
+Spares in the channels
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 placed no clusters in the channels between the counter macros,
+because the legalizer refused new cells beside them (design plan, Release
+1.3: spare cells). We found the cause on release 1.3's placed design. A lone
+inverter put at (149, 112) um, in the row segment between a channel
+blockage and the next macro halo, moved 21.5 um (x plus y), out of the
+channel to the south. With the blockages deleted it stayed within 0.2 um,
+and with them made hard it moved 8.4 um.
+Snapping the blockages' edges to the site grid changed nothing, and a cell
+put inside a soft blockage stayed where it was. So the legalizer refuses the
+row segments next to a soft blockage, not the blockage itself. The blockages
+only steer global placement's density in the channels, so release 1.4's
+placement deletes them once global placement is done instead of making them
+soft. The trial flops then found spots at 67 of the 77 grid points, the
+channels included; the other ten lie on macros.
+
+Each cluster keeps release 1.3's 28 cells and adds two BUFx4, 30 cells with
+the ties. None of release 1.3's cells drives more than an x2 output, which
+meets the 60 ps slew limit only on a short net. A metal fix that must drive
+a long net, split a large fan-out or repower a clock enable needs a stronger
+driver, and a BUFx4 costs no more leakage than two x1 gates. In release 1.4
+there are 2,010 spares, 134 of them BUFx4 and 134 spare flops, 1.9% of the
+103,483 cells of the routed layout (run R20), near the plan's 2%. Every cell
+count, the SLVT check and the stage figures name the spares.
+
+Power
+~~~~~
+
+The workload run has register set-up, five epochs of traffic at one digest
+a cycle and the drain. Digests are valid in 49% of its cycles, and each
+bank's read and write enables are high in about 24.6%, the key store's in
+17.4% (activities of release 1.3.1's sign-off). The budget follows:
+
+==============================  ================  ====================  ================
+Group                           Release 1.3.1     Release 1.4, plan     Release 1.4, R19
+==============================  ================  ====================  ================
+Counter macros                  145.6 mW          145.6 x 0.246 = 35.8  38.3 mW
+Key-store macros                8.1 mW            about 1.4             1.7 mW
+Memory gates                    none              under 1               0.4 mW
+Other standard cells            49.1 mW           about 49              49.6 mW
+Fixed macro power               31.0 mW           31.0                  31.0 mW
+Total                           236.5 mW          about 120             120.9 mW
+==============================  ================  ====================  ================
+
+The goal is ``power_mw`` at most 135 mW on that run, which leaves 15 mW for
+the estimate and still fails a wrong gate. Gates enabled by any valid digest
+instead of their bank leave the counter macros at about 71 mW and the block
+at about 156 mW, and gating the reads alone about 174 mW. The testbench
+cannot see such a gate, because a macro model ignores an edge while its
+enable is low. ``make check-power-gates-fails`` therefore moves the routed
+counter gates' enables to the rows' valid flags of the read and write
+stages and runs the sign-off's power check on that layout, which must
+exceed the goal. It read 156.9 mW. A read gate that takes the other bank's
+enable gives a stale word, and the testbench fails on it
+(``make check-gates-fails``).
+
+Because the workload run is half idle, it is no figure for a chip's budget
+at full load. The traffic configurations (``signoff/*_traffic.toml``) narrow
+the sign-off's power window to the traffic alone, from the first digest at
+2,069.6 ns to the last at 4,639.7 ns, 3,860 digests in as many cycles. A
+probe bound into the block finds the window in the same workload run, and
+``make power-traffic`` checks that the configuration's window is the probe's.
+
+The macro views are typical-only and charge a fixed energy per edge, so the
+saving, like every macro figure, is an estimate. No other power means were
+taken: the saving meets the goal with 14 mW to spare, and downsizing or a
+leaner tree would move slack that the grade needs.
+
+Timing and drop-in
+~~~~~~~~~~~~~~~~~~
+
+The tree is built again, so the insertion delay must stay within 10 ps of
+release 1.3's at SS and FF, and 1.4's LEF is compared with 1.3's by the
+drop-in check, which passed. Release 1.3's root delay buffer stays. At
+sign-off (S22) the mean arrival at the registers is 286.9 ps at SS and
+174.6 ps at FF, 9.8 and 6.4 ps above release 1.3's. The gates' buffers load nets
+one level higher than release 1.3's leaf buffers did, and we did not
+separate their share of the rise from the rest of the new tree. Setup is +18.4 ps at
+SS, hold +3.1 ps at FF and shift-mode setup +122.1 ps.
+
+The clock skew rose from 33.3 ps in release 1.2 to 43.4 ps in release 1.3,
+and is 47.4 ps in 1.4. The figure spans the earliest and the latest clock
+sink, and in all three releases the earliest is a key-store macro's clock
+pin (158.9 ps at FF in 1.2 and 1.3, 161.0 ps in 1.4, by the router's
+extraction). From 1.2 to 1.3 the latest flop moved from 192.1 to 202.1 ps,
+a stage-8 register of row 0. The spare flops and the gated export registers
+were not the extremes, so the rise is the wider spread (20.8 to 36.1 ps) that
+the rebuilt tree gave the ordinary registers, not either addition. Release
+1.4 keeps that spread (39.5 ps), and its latest sink is a gated export
+register. The port-register skew, 22.4 ps against a limit of 33.3 ps, is
+release 1.3's.
+
+Hazards
+~~~~~~~
+
+A gate enabled by the wrong bank or a cycle late gives a stale word, which
+the bank multiplexer takes, so the testbench fails. A gate enabled too often
+is invisible to it and to the mutant check. In S22 the one mutant drawn in
+the gates survived: a read gate's test enable stuck at 1, which opens that
+gate in every cycle and adds about 3 mW, well inside the goal's margin. So
+a probe bound into every gate (``make check-gate-activity``) counts the
+memory clock edges in the workload run and fails on any edge in a cycle
+whose enable is low. It passes on all 38 gates and fails on each gate when
+the test enables are held high. The power goal and the fault above catch
+gates enabled by the wrong, wider condition, which the probe cannot tell
+from the right one. The read data of an unread bank keep their last value
+and are masked by the bank select, as before. In shift mode ``scan_en``
+opens every gate, so the memories clock as in release 1.3.1.
+
 Verification
 ------------
 
@@ -2033,6 +2246,12 @@ Weaknesses
   reaches the case.
 - Scan is checked by shifting through every chain. No test patterns were
   generated, so fault coverage is not known.
+- Release 1.4: the sign-off's mutant check drew one mutant in the memory
+  gates, a read gate's test enable stuck at 1, and it survives, because no
+  output shows an extra macro clock edge. The gate activity probe, outside
+  the sign-off's benches, fails on it. A gate enabled by a wrong but wider
+  condition is caught only through power, by the goal and the hand-made
+  fault with the gates on the rows' valid flags.
 - Release 1.0.1: the sign-off mutant draw put no mutant into the clear
   logic. The run ``clear`` was seen to fail on three faults made by hand
   instead (no clear, a clear that wins over its cycle's event, a clear of

@@ -1,0 +1,99 @@
+Lucuma-HHD release 1.4
+======================
+
+Release 1.4 is release 1.3.1 with every memory clock gated by its own
+enable. Each counter macro's read clock runs only in cycles that read its
+bank, its write clock only in cycles that write it, and each key-store
+macro's clock only in cycles with its chip enable. On the workload run the
+block draws 120.9 mW instead of 236.5 mW, and over the traffic alone
+170.5 mW instead of 248.3 mW. The function, registers and reset values are
+release 1.3.1's, PARAMS (0x0000_0106) included, and the block drops into
+release 1.3.1's place: same outline, pins, supply pins and M8 and M9
+straps. It has its own sign-off configuration
+(``signoff/lucuma_hhd_lowpower.toml``, with the grade's limits and a
+workload power goal of 135 mW), make configuration, build folder
+(``build/lowpower``, with ``CONFIG=lucuma_hhd_lowpower`` on every make
+target) and run records.
+
+Its layout is built from commit a7b04c8. Run S22, ``make signoff
+CONFIG=lucuma_hhd_lowpower SIGNOFF_ARGS=--record`` from a clean checkout of
+that commit beside the specification's lock with an empty build folder, gave
+"SIGNOFF PASS lucuma_hhd_lowpower: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record", every project check passed on
+the same build, and releases 1.0 to 1.3.1 rebuilt byte for byte in it. The
+release run S23 on that build gave "SIGNOFF PASS lucuma_hhd_lowpower: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults", with the record check at 17 of 17. The figures are S22's,
+recorded under ``lucuma_hhd_lowpower``.
+
+What changes
+------------
+
+- ``revisions/lowpower/rtl.patch``, applied after both ECO patches, adds an
+  ICGx8DC (``hhd_memory_clock_gate``) on each of the 38 macro clock pins in
+  the memory wrappers, enabled by the port's registered enable, with its
+  test enable on ``scan_en``. The testbench and model are release 1.3.1's.
+- The tree stage makes each gate its macro's leaf, beside its pin, with a
+  BUFx12f of its own above each macro's gates, and stops if a macro clock
+  pin has any other driver.
+- Placement deletes the channel blockages after global placement, so the
+  spare clusters now stand in the channels between the counter macros too:
+  67 clusters of 30 cells, two BUFx4 among them, 2,010 spares in all.
+- The repair on extracted wires keeps 5 ps more hold on the registers
+  behind input ports.
+
+Results
+-------
+
+=================================  ====================  ===========================
+Target                             Specification         Release 1.4 (S22)
+=================================  ====================  ===========================
+Core clock, setup at SS            666 ps                +18.4 ps slack
+Hold at SS and FF                  not negative          +3.1 ps slack at FF
+Scan shift, setup at SS            10 ns                 +122.1 ps slack
+Static IR drop, VDD / VSS          at most 1.3%          0.42% VDD, 0.42% VSS
+Workload power                     at most 135 mW        120.9 mW
+Power over the traffic             stated                170.5 mW, 113.6 pJ a digest
+Insertion delay, SS / FF           within 10 ps of 1.3   286.9 / 174.6 ps
+SLVT share                         at most 25%           4.5%
+Cells, spares among them           stated                103,483, 2,010
+=================================  ====================  ===========================
+
+Contents
+--------
+
+===========================  ====================================================
+Item                         Where
+===========================  ====================================================
+Make configuration           ``configs/lucuma_hhd_lowpower.mk``
+Revision patch               ``revisions/lowpower/rtl.patch``
+Layout settings              ``flow/variants/lowpower.tcl``
+Design description           ``designs/lucuma_hhd_lowpower.json``
+Sign-off configuration       ``signoff/lucuma_hhd_lowpower.toml``, with
+                             ``signoff/lucuma_hhd_lowpower_traffic.toml`` for the
+                             traffic window
+Hand-off set                 ``make handoff CONFIG=lucuma_hhd_lowpower``
+Documents                    design plan (Release 1.4), integration notes
+                             (Release 1.4), design review (LP-1 to LP-3), run
+                             records r22 and r23
+===========================  ====================================================
+
+Known limits
+------------
+
+- The power rests on the memories' typical-only views, which charge a fixed
+  energy per clock edge. The saving, like every macro figure, is an
+  estimate.
+- The workload run is half idle. The traffic figure is the one for a chip's
+  budget at full load.
+- The macro pins arrive 9 to 63 ps before their capture flops at SS, more
+  than in release 1.3, and the register insertion delay is 9.8 ps above
+  release 1.3's at SS, close to the 10 ps that the drop-in allows.
+- Hold at FF is +3.1 ps, below release 1.3.1's +4.5 ps.
+- One mutant of the sign-off's draw survives in the gates (a read gate's
+  test enable stuck at 1). The testbench cannot see an extra macro clock
+  edge, so the project's gate activity probe, which fails on it, stands in.
+- The gates' power saving is checked on the one workload run. A gate
+  enabled by a wider condition than its own enable is caught only by the
+  power goal, as the hand-made fault on the rows' valid flags showed.
+- The limits of release 1.3 hold: typical-only macro views, sampled DRC, LVS
+  without device extraction, no test patterns, three surviving mutants.
