@@ -122,6 +122,66 @@ The faulted copy of R20, with the 36 counter gates enabled by their row's
 valid flags, drew 156.9 mW in the sign-off's power check, against the goal
 of 135 mW (``make check-power-gates-fails``).
 
+Macro clock pins against their capture flops
+--------------------------------------------
+
+``make macro-clock-report`` on release 1.3's build and on R20 (the layout
+that S22 rebuilt byte for byte), by the router's extraction, one corner a
+session. Each figure is the macro pin's clock arrival minus the mean
+arrival of the flops that capture its read data, in ps; a read pin stands
+for its macro's write pin, which lies within 0.5 ps of it.
+
+================================  ==========  ==========  ==========  ==========
+Macro clock pin                   1.3, SS     1.3, FF     1.4, SS     1.4, FF   
+================================  ==========  ==========  ==========  ==========
+keystore u_ram_high clk           -35.9       -22.3       -62.7       -43.3
+keystore u_ram_low clk            -37.5       -24.2       -61.3       -41.7
+u_row0 lane 0 bank 0 rclk         -29.5       -15.5       -25.0       -17.0
+u_row0 lane 0 bank 1 rclk         -25.8       -11.6       -24.2       -16.1
+u_row0 lane 1 bank 0 rclk         -29.9       -15.5       -29.8       -19.6
+u_row0 lane 1 bank 1 rclk         -27.0       -12.4       -28.2       -18.2
+u_row0 lane 2 bank 0 rclk         -16.3       -10.3       -31.1       -19.4
+u_row0 lane 2 bank 1 rclk         -12.0       -6.1        -29.6       -18.0
+u_row1 lane 0 bank 0 rclk         -25.6       -13.5       -19.3       -10.0
+u_row1 lane 0 bank 1 rclk         -20.3       -8.4        -15.4       -6.1
+u_row1 lane 1 bank 0 rclk         -7.5        -0.8        -22.1       -11.0
+u_row1 lane 1 bank 1 rclk         -6.1        +0.6        -17.7       -6.8
+u_row1 lane 2 bank 0 rclk         -29.7       -19.6       -10.9       -3.3
+u_row1 lane 2 bank 1 rclk         -28.2       -18.1       -8.7        -1.1
+u_row2 lane 0 bank 0 rclk         -11.1       -2.8        -44.9       -27.3
+u_row2 lane 0 bank 1 rclk         -6.4        +2.4        -41.5       -23.9
+u_row2 lane 1 bank 0 rclk         -11.7       -5.3        -47.0       -29.3
+u_row2 lane 1 bank 1 rclk         -6.9        -0.2        -41.9       -24.3
+u_row2 lane 2 bank 0 rclk         -9.4        -3.1        -50.2       -31.6
+u_row2 lane 2 bank 1 rclk         -7.9        -1.6        -36.8       -18.8
+================================  ==========  ==========  ==========  ==========
+
+The read loop's five worst setup paths at SS and the macro inputs' five
+worst hold paths at FF, slack in ps:
+
+=====  ==============================  ===========  ==============================  ===========
+Rank   Read loop endpoint, 1.3         Setup        Read loop endpoint, 1.4         Setup
+=====  ==============================  ===========  ==============================  ===========
+1      ``u_row1.s6_word[127]``         +236.0       ``u_row1.s6_word[118]``         +224.0
+2      ``u_row1.s6_word[113]``         +243.3       ``u_row1.s6_word[127]``         +233.4
+3      ``u_row1.s6_word[95]``          +245.8       ``u_row1.s6_word[14]``          +239.4
+4      ``u_row1.s6_word[103]``         +247.8       ``u_row1.s6_word[52]``          +240.9
+5      ``u_row1.s6_word[71]``          +249.5       ``u_row1.s6_word[116]``         +242.1
+=====  ==============================  ===========  ==============================  ===========
+
+=====  ====================================  =====  ====================================  =====
+Rank   Macro input, 1.3                      Hold   Macro input, 1.4                      Hold
+=====  ====================================  =====  ====================================  =====
+1      row 2 lane 1 bank 1 ``ren_in``        +11.0  row 2 lane 0 bank 1 ``wdata_in[31]``  +12.6
+2      row 2 lane 0 bank 0 ``wdata_in[27]``  +12.5  row 0 lane 2 bank 1 ``wen_in``        +12.7
+3      row 2 lane 0 bank 0 ``wdata_in[52]``  +12.8  row 2 lane 0 bank 1 ``wdata_in[63]``  +12.7
+4      row 1 lane 0 bank 1 ``wdata_in[54]``  +12.8  row 2 lane 2 bank 0 ``wdata_in[11]``  +12.7
+5      row 0 lane 0 bank 1 ``wdata_in[49]``  +12.8  row 2 lane 0 bank 1 ``wdata_in[49]``  +12.8
+=====  ====================================  =====  ====================================  =====
+
+The hold figures include the clock's 8 ps of hold uncertainty and no further
+allowance.
+
 Power over the traffic
 ----------------------
 
