@@ -34,7 +34,7 @@ NETLIST_MODELS = $(CELL_MODELS) $(CLOCK_GATE_MODELS) $(sort $(wildcard tb/macros
 .PHONY: checks check-scan check-scan-fails check-scan-order-fails check-views check-views-fails check-reset check-reset-rtl check-reset-netlist \
 	check-reset-fails check-targets check-targets-fails equiv-synth equiv-layout equiv-layout-pair check-levels-fails \
 	check-drop-in check-drop-in-fails check-gates-fails check-power-gates-fails check-gate-activity \
-	check-gate-activity-fails
+	check-gate-activity-fails check-gate-activity-valid-fails check-keystore-words check-keystore-words-fails
 
 # An ECO's layout is proved against its resynthesized netlist, which
 # equiv-synth proves against the patched RTL. The direct proof needs the
@@ -47,7 +47,8 @@ checks: check-scan check-scan-fails check-scan-order-fails check-reset check-res
 	check-targets check-targets-fails check-views check-views-fails equiv-synth $(EQUIV_LAYOUT) check-levels-fails \
 	$(if $(ECO),equiv-release-differs) $(if $(REFERENCE_CONFIG),check-drop-in check-drop-in-fails) \
 	$(if $(ECO_BENCH_TESTS),check-bench-release-fails) $(if $(MEMORY_CLOCK_GATES),check-gates-fails check-power-gates-fails check-gate-activity \
-	check-gate-activity-fails macro-clock-report)
+	check-gate-activity-fails check-gate-activity-valid-fails macro-clock-report) \
+	$(if $(filter 4,$(CONFIG_LEVELS)),check-keystore-words check-keystore-words-fails)
 
 # Netlist of the layout
 $(LAYOUT_NETLIST): $(LAYOUT_DEF) scripts/write_netlist.tcl
@@ -236,6 +237,25 @@ check-levels-fails: $(BENCH_FILES)
 	grep -E '^BENCH FAIL' $(CHECKS_DIR)/levels_bad/bench.log
 	echo "testbench failed on a top fixed at $(WRONG_LEVELS) levels, as it must"
 
+# Released testbench at this level count
+# The four-level derivative patches the testbench's clear run, which waits for
+# 400 cycles left in an epoch that the export leaves at most about 360 of at
+# four levels (revisions/levels4). This runs the clear run on the released
+# testbench instead. It is a known miss at four levels, where it hangs until
+# the watchdog, so no aggregate runs it.
+BENCH_RELEASED_DIR := $(CHECKS_DIR)/bench_released
+
+.PHONY: bench-released-clear
+bench-released-clear: $(BENCH_FILES)
+	mkdir -p $(BENCH_RELEASED_DIR)
+	cp $(BENCH) $(BENCH_RELEASED_DIR)/lucuma_hhd_tb.sv
+	$(if $(filter revisions/levels4,$(SOURCE_PATCHES)),patch -R -p2 --batch --no-backup-if-mismatch \
+	    $(BENCH_RELEASED_DIR)/lucuma_hhd_tb.sv < revisions/levels4/tb.patch)
+	timeout 300 $(SIM) $(filter-out $(BENCH),$(BENCH_FILES)) $(BENCH_RELEASED_DIR)/lucuma_hhd_tb.sv \
+	    +test=clear +then=reset_values > $(BENCH_RELEASED_DIR)/clear.log 2>&1 \
+	    || { grep -m 3 -E '^(MISMATCH|BENCH|.*watchdog)' $(BENCH_RELEASED_DIR)/clear.log; exit 1; }
+	grep -x 'BENCH PASS' $(BENCH_RELEASED_DIR)/clear.log
+
 # Memory clock gates
 # The read gates of every counter macro take the other bank's read enable, so
 # each read finds its macro's clock stopped and the testbench must fail.
@@ -260,9 +280,13 @@ check-gates-fails: $(BENCH_FILES)
 # the configuration's power goal.
 POWER_FAULT_DIR := $(CHECKS_DIR)/power_fault
 
+# Gates of the memories: two a counter macro and one a key-store macro
+MEMORY_GATE_COUNT ?= 38
+COUNTER_GATE_COUNT = $(shell echo $$(( $(MEMORY_GATE_COUNT) - 2 )))
+
 check-power-gates-fails: $(PNR_DIR)/6_final.def tests/cases/gate_on_valid.py
 	mkdir -p $(POWER_FAULT_DIR)
-	$(PYTHON) tests/cases/gate_on_valid.py $< $(POWER_FAULT_DIR)/6_final.def
+	$(PYTHON) tests/cases/gate_on_valid.py $< $(POWER_FAULT_DIR)/6_final.def $(COUNTER_GATE_COUNT)
 	signoff run $(SIGNOFF_CONFIG) --only power -D def=$(POWER_FAULT_DIR)/6_final.def \
 	    --out $(POWER_FAULT_DIR)/signoff -j $(THREADS) > $(POWER_FAULT_DIR)/signoff.log 2>&1 \
 	    || { tail -5 $(POWER_FAULT_DIR)/signoff.log; exit 1; }
@@ -274,21 +298,25 @@ check-power-gates-fails: $(PNR_DIR)/6_final.def tests/cases/gate_on_valid.py
 	    sys.exit(0 if power > bound else 1)' $(POWER_FAULT_DIR)/signoff/report.json signoff/$(CONFIG).limits.toml
 	echo "power check failed the goal on gates enabled by any valid digest, as it must"
 
-# Every edge of every memory clock must fall in a cycle whose enable is high.
-# The testbench cannot see an extra edge, because a macro ignores it while
-# its enable is low, so a probe bound into each gate counts them in the
-# workload run. The same run with every gate's test enable held high must
-# fail.
+# Every edge of every memory clock must fall in a cycle whose enable is high,
+# both the gate's enable and the enable pin of the macro that the edge
+# reaches. The testbench cannot see an extra edge, because a macro ignores it
+# while its enable is low, so a probe bound into each gate and each macro
+# clock pin counts them in the workload run. The same run with every gate's
+# test enable held high must fail, and so must one with the counter gates on
+# the rows' valid flags, which only the macro pins show.
 GATE_ACTIVITY_DIR := $(CHECKS_DIR)/gate_activity
 gate_activity_run = timeout 300 $(SIM) $(1) scripts/gate_activity.sv +test=workload > $(2) 2>&1
 
 check-gate-activity: $(BENCH_FILES) scripts/gate_activity.sv
 	mkdir -p $(GATE_ACTIVITY_DIR)
 	$(call gate_activity_run,$(BENCH_FILES),$(GATE_ACTIVITY_DIR)/workload.log) \
-	    || { grep -m 5 -E '^(GATE ACTIVITY FAIL|MISMATCH|BENCH)' $(GATE_ACTIVITY_DIR)/workload.log; exit 1; }
+	    || { grep -m 5 -E '^(GATE ACTIVITY FAIL|MACRO ACTIVITY FAIL|MISMATCH|BENCH)' $(GATE_ACTIVITY_DIR)/workload.log; exit 1; }
 	grep -qx 'BENCH PASS' $(GATE_ACTIVITY_DIR)/workload.log
-	test "$$(grep -c '^GATE ACTIVITY .*every one enabled' $(GATE_ACTIVITY_DIR)/workload.log)" -eq 38
-	echo "38 memory clock gates, every edge enabled"
+	test "$$(grep -c '^GATE ACTIVITY .*every one enabled' $(GATE_ACTIVITY_DIR)/workload.log)" -eq $(MEMORY_GATE_COUNT)
+	test "$$(grep -c '^MACRO ACTIVITY .*every one with the macro.s enable high' $(GATE_ACTIVITY_DIR)/workload.log)" \
+	    -eq $(MEMORY_GATE_COUNT)
+	echo "$(MEMORY_GATE_COUNT) memory clock gates and macro clock pins, every edge enabled"
 
 check-gate-activity-fails: $(BENCH_FILES) scripts/gate_activity.sv
 	mkdir -p $(GATE_ACTIVITY_DIR)/open
@@ -301,10 +329,72 @@ check-gate-activity-fails: $(BENCH_FILES) scripts/gate_activity.sv
 	fi
 	grep -m 3 -E '^GATE ACTIVITY FAIL' $(GATE_ACTIVITY_DIR)/open/workload.log
 	echo "gate activity failed on gates held open, as it must"
+
+# Every counter macro pin must fail, and no gate, because each gate still
+# opens only with its own enable.
+GATE_VALID_DIR := $(GATE_ACTIVITY_DIR)/valid
+
+check-gate-activity-valid-fails: $(BENCH_FILES) scripts/gate_activity.sv tests/cases/gate_on_valid_rtl.tcl
+	tclsh tests/cases/gate_on_valid_rtl.tcl $(ECO_SOURCES) $(GATE_VALID_DIR)
+	if $(call gate_activity_run,$(filter-out %/hhd_counter_ram.sv %/hhd_row.sv,$(BENCH_FILES)) \
+	        $(GATE_VALID_DIR)/hhd_counter_ram.sv $(GATE_VALID_DIR)/hhd_row.sv,$(GATE_VALID_DIR)/workload.log); then \
+	    echo "gate activity passed counter gates enabled by the rows' valid flags"; exit 1; \
+	fi
+	grep -E '^BENCH (PASS|FAIL)' $(GATE_VALID_DIR)/workload.log
+	if grep -m 3 -E '^GATE ACTIVITY FAIL' $(GATE_VALID_DIR)/workload.log; then \
+	    echo "the gates' own probe failed, so the macro pins were not the ones judged"; exit 1; \
+	fi
+	if grep -m 3 -E '^MACRO ACTIVITY .*u_row[0-9]\.g_lane.*every one' $(GATE_VALID_DIR)/workload.log; then \
+	    echo "a counter macro pin passed with its gate on the valid flag"; exit 1; \
+	fi
+	grep -m 3 -E '^MACRO ACTIVITY FAIL' $(GATE_VALID_DIR)/workload.log
+	echo "$$(grep -c '^MACRO ACTIVITY FAIL' $(GATE_VALID_DIR)/workload.log) macro clock pins failed on gates enabled by the valid flags, as they must"
 else
-check-gates-fails check-power-gates-fails check-gate-activity check-gate-activity-fails:
+check-gates-fails check-power-gates-fails check-gate-activity check-gate-activity-fails check-gate-activity-valid-fails:
 	@echo "FAIL  $@: configuration $(CONFIG) has no memory clock gates"; exit 1
 endif
+
+# Key-store words
+# The key-store address keeps a 3-bit level field, so with fewer than eight
+# levels some words are never read or written (address bit 6 set at four
+# levels). A probe bound into both key-store macros must see no access to
+# them in any bench run, and must fail on a copy of the key store that drains
+# its queues into them. The probe itself fails at eight levels, where there
+# is nothing to judge. The testbench's own verdict is shown but judged by the
+# sign-off's bench, so a run that stops early still counts here for the
+# accesses it made.
+KEYSTORE_WORDS_DIR := $(CHECKS_DIR)/keystore_words
+KEYSTORE_WORDS_BAD := $(KEYSTORE_WORDS_DIR)/bad/hhd_keystore.sv
+
+# Every run of the design description, each with its own log
+define keystore_bench_runs
+import json, sys
+for plusargs in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
+    print(plusargs.split()[0].removeprefix("+test=") + "\t" + plusargs)
+endef
+export keystore_bench_runs
+
+check-keystore-words: $(BENCH_FILES) scripts/keystore_words.sv
+	mkdir -p $(KEYSTORE_WORDS_DIR)
+	status=0; \
+	while IFS=$$'\t' read -r name plusargs; do \
+	    log=$(KEYSTORE_WORDS_DIR)/$$name.log; \
+	    timeout 300 $(SIM) $(BENCH_FILES) scripts/keystore_words.sv $$plusargs > $$log 2>&1 || true; \
+	    words=$$(grep -c '^KEYSTORE WORDS .*every level field below' $$log || true); \
+	    echo "$$name: $$words of 2 key-store macros clean ($$(grep -E '^BENCH (PASS|FAIL)' $$log || echo 'no bench verdict'))"; \
+	    if grep -m 3 -E '^KEYSTORE WORDS FAIL' $$log; then status=1; fi; \
+	    test "$$words" -eq 2 || status=1; \
+	done < <(python3 -c "$$keystore_bench_runs" $(DESIGN_JSON)); \
+	test $$status -eq 0
+
+check-keystore-words-fails: $(BENCH_FILES) scripts/keystore_words.sv tests/cases/keystore_word_bit6.tcl
+	tclsh tests/cases/keystore_word_bit6.tcl $(filter %/hhd_keystore.sv,$(RTL)) $(KEYSTORE_WORDS_BAD)
+	if timeout 300 $(SIM) $(filter-out %/hhd_keystore.sv,$(BENCH_FILES)) $(KEYSTORE_WORDS_BAD) scripts/keystore_words.sv \
+	        +test=workload > $(KEYSTORE_WORDS_DIR)/bad/workload.log 2>&1; then \
+	    echo "key-store word probe passed drain writes with address bit 6 set"; exit 1; \
+	fi
+	grep -m 3 -E '^KEYSTORE WORDS FAIL: .* writes word 0x[4-7c-f][0-9a-f] ' $(KEYSTORE_WORDS_DIR)/bad/workload.log
+	echo "key-store word probe failed on drain writes with address bit 6 set, as it must"
 
 # The released layout against the patched RTL
 # An ECO's proof means something only if the release it starts from is not

@@ -7,9 +7,11 @@ SPARES := 1
 
 # Sources: release 1.4's, the released RTL, model and testbench with the
 # patches of both ECOs and the memory-gate revision. The level count is the
-# design description's define.
+# design description's define. The derivative's own patch changes no RTL: it
+# lets the testbench's clear run set up its epoch-end cases within the
+# four-level epoch floor.
 ECO_SOURCES := $(BUILD_DIR)/src
-SOURCE_PATCHES := eco/eco1 eco/eco2 revisions/lowpower
+SOURCE_PATCHES := eco/eco1 eco/eco2 revisions/lowpower revisions/levels4
 ADDED_RTL := rtl/hhd_memory_clock_gate.sv
 RTL_KIT_CELLS := ICGx8DC_ASAP7_75t_L
 

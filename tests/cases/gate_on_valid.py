@@ -4,7 +4,10 @@ clock gates are enabled by any valid digest of the row instead of their bank.
 Each read gate's ENA moves to the row's s4_valid register and each write
 gate's ENA to its s7_valid register, in both banks.
 
-    python3 tests/cases/gate_on_valid.py build/lowpower/pnr/6_final.def build/lowpower/pnr/6_final.def
+    python3 tests/cases/gate_on_valid.py build/lowpower/pnr/6_final.def faulted.def [GATES]
+
+GATES is the number of counter clock gates, 36 at six levels (the default)
+and 24 at four.
 
 The macros then see an edge in every cycle with a digest in the stage, about
 twice their bank's share, and workload power must exceed the goal.
@@ -16,7 +19,6 @@ GATE = re.compile(r"^u_row(\d+)\.g_lane\\\[\d+\\\]\.g_bank\\\[\d+\\\]\.u_ram\.u_
 VALID = re.compile(r"^u_row(\d+)\.s([47])_valid\$\S*$")
 CONNECTION = re.compile(r" \( (\S+) (\S+) \)")
 STAGE = {"read": "4", "write": "7"}
-GATE_COUNT = 36
 INVERTER = "INVx2_ASAP7_75t_L"
 INVERTER_PITCH = 1080
 
@@ -27,7 +29,7 @@ def section(lines, name):
     return start, end
 
 
-def main(source, target):
+def main(source, target, gate_count=36):
     lines = open(source).read().split("\n")
 
     # Gates and valid registers
@@ -48,8 +50,8 @@ def main(source, target):
             if (found.group(1), found.group(2)) in flops:
                 sys.exit("two registers for s%s_valid of row %s" % (found.group(2), found.group(1)))
             flops[(found.group(1), found.group(2))] = name
-    if len(gates) != GATE_COUNT:
-        sys.exit("found %d counter clock gates, expected %d" % (len(gates), GATE_COUNT))
+    if len(gates) != gate_count:
+        sys.exit("found %d counter clock gates, expected %d" % (len(gates), gate_count))
     wanted = set(gates.values())
     if not wanted <= flops.keys():
         sys.exit("no valid register for %s" % sorted(wanted - flops.keys()))
@@ -132,10 +134,12 @@ def main(source, target):
     lines[start] = re.sub(r"\d+", str(int(lines[start].split()[1]) + len(new_components)), lines[start], 1)
 
     print("moved %d gate enables onto the valid registers, with %d inverters" % (moved, len(new_components)))
-    if moved != GATE_COUNT:
-        sys.exit("moved %d gate enables, expected %d" % (moved, GATE_COUNT))
+    if moved != gate_count:
+        sys.exit("moved %d gate enables, expected %d" % (moved, gate_count))
     open(target, "w").write("\n".join(lines))
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2])
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: gate_on_valid.py SOURCE_DEF TARGET_DEF [GATES]")
+    main(sys.argv[1], sys.argv[2], *[int(count) for count in sys.argv[3:]])
