@@ -34,6 +34,15 @@ foreach corner $timing_corners {
   read_spef -corner $corner ${final}_$corner.spef
 }
 
+# The final constraints count the port budgets from the register nearest the
+# mean arrival on extracted wires, as the route stage's repair did.
+if {[info exists port_reference_on_wires] && $port_reference_on_wires} {
+  read_sdc $::env(SDC_FUNC)
+  unset_case_analysis [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+  write_sdc $final.sdc
+}
+
 # Timing on extracted wires
 report_stage_figures final
 report_checks -path_delay max -corner slow -group_path_count 5 -format end

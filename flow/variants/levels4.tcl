@@ -20,3 +20,11 @@ unset -nocomplain clock_root_delay
 # (design plan, Outline of the four-level derivative).
 set die_area {0 0 203.904 129.06}
 set core_area {2.16 2.16 201.744 126.9}
+
+# Port budgets
+# The route and finish stages choose the register that the port budgets
+# count from on extracted wires. Release 1.4's hold allowance on the
+# registers behind input ports covered the gap that the earlier choice left
+# (run record r24), so it goes.
+set port_reference_on_wires 1
+unset -nocomplain port_hold_allowance
