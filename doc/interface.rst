@@ -14,24 +14,23 @@ Level count
 
 ``LEVELS`` is a build option of the block. It is the define ``HHD_LEVELS`` in
 the RTL package ``hhd_pkg``, which each configuration's design description
-sets, and it is 6 when no define is given. Release 1.0 has six levels, and the
-eight-level derivative will be released as 1.1. The ports, the register map,
-the beat formats and every timing rule below are the same in both. These
-figures differ:
+sets, and it is 6 when no define is given. Release 1.1 has eight levels,
+release 1.5 four, and every other release six. The ports, the register map,
+the beat formats and every timing rule below are the same at every level
+count. These figures differ:
 
-==============================================  ===========  ============
-Figure                                          Six levels   Eight levels
-                                                (1.0)        (1.1)
-==============================================  ===========  ============
-``LEVELS``, as read from PARAMS                 6            8
-Levels (depth ``d``, trackers, write queues)    0 to 5       0 to 7
-Sampling bits (output bits of function 3)       5            7
-Seed bits of function 3 (SEED 0x028 to 0x02B)   108          110
-Key-store words in use (address {half, j, s})   192 of 256   256 of 256
-Entries in an export                            96           128
-Export length in beats                          193          257
-Epoch-length floor in cycles                    772          1,028
-==============================================  ===========  ============
+==============================================  ===========  ===========  ============
+Figure                                          Four levels  Six levels   Eight levels
+==============================================  ===========  ===========  ============
+``LEVELS``, as read from PARAMS                 4            6            8
+Levels (depth ``d``, trackers, write queues)    0 to 3       0 to 5       0 to 7
+Sampling bits (output bits of function 3)       3            5            7
+Seed bits of function 3 (SEED 0x028 to 0x02B)   106          108          110
+Key-store words in use (address {half, j, s})   128 of 256   192 of 256   256 of 256
+Entries in an export                            64           96           128
+Export length in beats                          129          193          257
+Epoch-length floor in cycles                    516          772          1,028
+==============================================  ===========  ===========  ============
 
 Ports
 -----
@@ -42,7 +41,7 @@ edge of ``clk``. The register port belongs to ``cfg_clk``.
 ================  =====  ======  ==================================================
 Port              Dir    Width   Use
 ================  =====  ======  ==================================================
-``clk``           in     1       core clock, 1.36 GHz (735 ps); 1.5 GHz (666 ps) in release 1.2
+``clk``           in     1       core clock, 1.36 GHz (735 ps); 1.5 GHz (666 ps) from release 1.2 on
 ``rst_n``         in     1       core reset, active low, asynchronous to everything
 ``cfg_clk``       in     1       register clock, 200 MHz, asynchronous to ``clk``
 ``cfg_rst_n``     in     1       register reset, active low
@@ -134,7 +133,16 @@ Level                  0    1    2    3    4    5    6    7
 ``QUEUE_DEPTH``        12   6    4    2    2    2    2    2
 =====================  ===  ===  ===  ===  ===  ===  ===  ===
 
-Levels 6 and 7 and their queues exist only in the eight-level block.
+A block has a queue for each of its own levels only, so a four-level block
+has queues of 12, 6, 4 and 2 writes, and levels 6 and 7 exist only in the
+eight-level block.
+
+The key-store address is eight bits: the half in bit 7, the level in bits 6:4
+and the slot in bits 3:0. Words whose level field is ``LEVELS`` or more are
+never written or read. At four levels address bit 6 is therefore never 1:
+half 0 uses words 0x00 to 0x3F and half 1 words 0x80 to 0xBF, and words 0x40
+to 0x7F and 0xC0 to 0xFF stay unused. At six levels the unused words are 0x60
+to 0x7F and 0xE0 to 0xFF.
 
 A write that finds its queue full is dropped and counted as a lost key write,
 and the *lost mark* of its address is set. A write that is accepted into its
@@ -272,7 +280,7 @@ Address   Name             Acc   Contents
                                  bit 0 is 1 while a commit is pending
 0x002     EPOCH_LENGTH     RW    staging epoch length, bits 30:0
 0x003     EPOCH_ACTIVE     RO    active epoch length
-0x004     PARAMS           RO    bits 7:0 ``LEVELS``, bits 15:8 the metal revision
+0x004     PARAMS           RO    bits 7:0 ``LEVELS``, bits 15:8 the register revision
 0x010+    SEED             RW    staging seeds and offsets, 8 words a function:
                                  address ``0x010 + 8*f + n``, with ``n`` 0 to 3 for
                                  seed bits ``32n+31`` to ``32n`` and ``n`` = 4 for the offset
@@ -285,31 +293,33 @@ Address   Name             Acc   Contents
 0x086     MAX_LATENCY      RC    largest digest-to-tracker latency seen, in cycles
 ========  ===============  ====  ==================================================
 
-RC marks a statistic. In releases 1.0.1 and 1.2 a write to it clears it (see
-Clearing a statistic). Releases 1.0 and 1.1 ignore a write to it, so there it
-is read-only and wraps.
+RC marks a statistic. In every release but 1.0 and 1.1 a write to it clears
+it (see Clearing a statistic). Releases 1.0 and 1.1 ignore a write to it, so
+there it is read-only and wraps.
 
 Seed bits above ``102 + w`` and offset bits above ``w - 1`` read as zero. The
 epoch length is held between a floor of ``4 * (1 + 32 * LEVELS)`` cycles, four
 times an export's length, and a cap of ``2^31 - 1``. A write below the floor
 stores the floor. After a core reset the staging and active lengths
-are 1,048,576 cycles (262,144 cycles, 2^18, in releases 1.3.1 and 1.4), and all seeds
-and offsets are zero.
+are 1,048,576 cycles (262,144 cycles, 2^18, in releases 1.3.1, 1.4 and
+1.5), and all seeds and offsets are zero.
 
-PARAMS bits 15:8 give the metal revision of the layout: 1 in release 1.3.1
-and 0 in every earlier release. A metal-only change to a release raises it,
-so software can tell two builds on the same base masks apart. Bits 31:16
-read zero. Release 1.4 is a new base-layer revision that only gates the
-memory clocks, and its registers and reset values are release 1.3.1's,
-PARAMS included, so software cannot tell the two apart.
+PARAMS bits 15:8 give the revision of the register function, so that
+software can tell which reset values and register behaviour to expect. It is
+1 in releases 1.3.1, 1.4 and 1.5, whose epoch lengths reset to 2^18 cycles,
+and 0 in every earlier release. Bits 31:16 read zero. Note that the field is
+not a layout or base-layer revision. Release 1.3.1 changed only the metal
+layers of release 1.3, while 1.4 and 1.5 are new base layers with 1.3.1's
+registers, and all three read 1. Software therefore cannot tell 1.4 from
+1.3.1, and tells 1.5 from both by its level count alone.
 
-==================  =============================  ===============  ==============
-Release             EPOCH_LENGTH and EPOCH_ACTIVE  PARAMS (6        PARAMS (8
-                    after a core reset             levels)          levels)
-==================  =============================  ===============  ==============
-1.0 to 1.3          1,048,576 (0x0010_0000)        0x0000_0006      0x0000_0008
-1.3.1 and 1.4       262,144 (0x0004_0000)          0x0000_0106      (not built)
-==================  =============================  ===============  ==============
+========  ===============  =======================  ===========  ===========  ===========
+Revision  Releases         Reset epoch length       PARAMS,      PARAMS,      PARAMS,
+                                                    4 levels     6 levels     8 levels
+========  ===============  =======================  ===========  ===========  ===========
+0         1.0 to 1.3       1,048,576 (0x0010_0000)  (not built)  0x0000_0006  0x0000_0008
+1         1.3.1, 1.4, 1.5  262,144 (0x0004_0000)    0x0000_0104  0x0000_0106  (not built)
+========  ===============  =======================  ===========  ===========  ===========
 
 A write of COMMIT with bit 0 set marks the staging copy as pending. Say the
 core performs the write in cycle ``w``. The whole staging copy, epoch length
@@ -349,11 +359,11 @@ not.
 Clearing a statistic
 ~~~~~~~~~~~~~~~~~~~~
 
-In releases 1.0.1 and 1.2 a write to the address of a statistic clears that
-statistic, whatever the write data. Only the addressed statistic changes.
-The other statistics, the epoch number and digest count in the export header,
-and every other register keep their values and behaviour, so a clear of
-EPOCHS does not change the numbering of exports.
+In every release but 1.0 and 1.1 a write to the address of a statistic
+clears that statistic, whatever the write data. Only the addressed statistic
+changes. The other statistics, the epoch number and digest count in the
+export header, and every other register keep their values and behaviour, so
+a clear of EPOCHS does not change the numbering of exports.
 
 A clear performed in core cycle ``w`` takes away exactly what a read performed
 in cycle ``w`` would return. The events whose count cycle is ``w`` are not part
@@ -445,9 +455,9 @@ Register read during traffic                           statistics as at the cycl
 Register request during a core reset                   performed once after the reset ends
 Register request cut by a configuration reset          may or may not be performed; host repeats it
 Epoch end while an export is in progress               overrun: not exported, counted, same half reused
-Clear of a statistic and its event in one cycle        (1.0.1, 1.2) the event is kept and starts the new count
-Clear of a statistic during a core reset               (1.0.1, 1.2) performed once after the reset; reads zero
-Clear of a statistic cut by a configuration reset      (1.0.1, 1.2) either cleared in one cycle or unchanged
+Clear of a statistic and its event in one cycle        (not 1.0, 1.1) the event is kept and starts the new count
+Clear of a statistic during a core reset               (not 1.0, 1.1) performed once after the reset; reads zero
+Clear of a statistic cut by a configuration reset      (not 1.0, 1.1) either cleared in one cycle or unchanged
 =====================================================  ==================================================
 
 Scan

@@ -5,21 +5,34 @@ Release 1.0.1 is release 1.0 with one functional change: a register write to
 any of the seven statistics (DIGESTS to MAX_LATENCY, 0x080 to 0x086) clears
 that statistic, so the telemetry CPU can restart a count without a core reset
 (interface specification, Clearing a statistic). It is an ECO on release
-1.0's routed database. ``rtl/`` stays as released, and the RTL, model and
-testbench changes are patches in ``eco/eco1`` that make applies to a copy.
-``flow/eco1.tcl`` adds 238 cells and routes 468 nets again, and every cell,
+1.0's routed database, which make rebuilds first. ``rtl/`` stays as
+released, and the RTL, model and testbench changes are patches in
+``eco/eco1`` that make applies to a copy. ``flow/eco1.tcl`` adds 238 cells and routes 468 nets again, and every cell,
 pin, clock buffer and outline of release 1.0 stays where it was. The release
 has its own sign-off configuration (``signoff/lucuma_hhd_eco1.toml``), with
 release 1.0's limits, a frozen table that starts from release 1.0's routed
 layout, and goals on the ECO's cells and nets. It builds into ``build/eco1``
 with ``CONFIG=lucuma_hhd_eco1`` on every make target.
 
-Its layout is built from commit ff5dc61. A whole sign-off run from a clean
-checkout of that commit (run S11) gave SIGNOFF PASS, and the release run S12
-on the same build gave SIGNOFF PASS with the release bars and nothing open ("SIGNOFF PASS lucuma_hhd_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults"). The project's own checks passed on the
-same build. In that checkout, releases 1.0 and 1.1 rebuilt their
-synthesized netlists and routed DEFs byte for byte (run record r16), so both
-stay as released.
+Its layout is built from commit ff5dc61. Run S11, ``make signoff
+CONFIG=lucuma_hhd_eco1 SIGNOFF_ARGS=--record`` from a clean checkout of that
+commit with an empty build folder, rebuilt release 1.0's database, applied
+the patches, ran the ECO stage and the project's own checks, and gave
+SIGNOFF PASS with 29 checks passed. The release run S12 (``--release``) on
+the same build gave SIGNOFF PASS with the release bars and nothing open
+("SIGNOFF PASS lucuma_hhd_eco1: 30 passed; not applicable: antenna, rebuilt,
+levels, faults"). The project's own checks passed on the same build. In that
+checkout, releases 1.0 and 1.1 rebuilt their synthesized netlists and routed
+DEFs byte for byte as S10 and S8 (run record r16), so both stay as released.
+The figures below are S11's, recorded in ``runs/signoff.csv`` under
+``lucuma_hhd_eco1``.
+
+.. image:: images/eco1.png
+   :width: 600
+   :alt: The ECO's 238 cells (green) among the register unit's cells (yellow) at the west edge
+
+The ECO's cells in the routed layout of run S11, drawn by
+``scripts/eco_picture.tcl``.
 
 What changes
 ------------
@@ -57,12 +70,18 @@ Digests per cycle, sustained       1                     1.0
 Digest to tracker update           at most 15 cycles     13 cycles
 Static IR drop, VDD / VSS          at most 3%            1.49% / 1.44%
 SLVT share                         at most 25%           3.0%
+Frozen outline, pins, clock tree   unchanged             unchanged
+and placement
 Cells added, removed, resized,     at most 245, 0, 0, 0  238, 0, 0, 0
 moved
 Nets rerouted                      at most 480           468
+Synthesized cells                  about 84,000          81,827 (patched RTL)
 Coverage, lines and branches       at least 90%          100%, 100%
 Mutants, all and control           26 of 30, 14 of 20    29 of 30, 18 of 20
 =================================  ====================  =======================
+
+The bounds on cells and nets are the ECO's own goals, derived in the design
+plan.
 
 Contents
 --------

@@ -2,13 +2,33 @@ Lucuma-HHD release 1.0
 ======================
 
 Release 1.0 is the signed-off flat block ``lucuma_hhd`` at six sketch levels on
-ASAP7 with the new memory release, built from commit 9b05aeb. A whole
-sign-off run from a clean checkout of that commit (run S4) gave SIGNOFF PASS,
-and the release run S5 on the same build gave SIGNOFF PASS with the release
-bars and nothing open. The project's own checks passed on the same build.
+ASAP7 with the new memory release, built from commit 9b05aeb. Run S4, a whole
+run of the sign-off command from a clean checkout of that commit with an
+empty build folder (``make signoff``), gave SIGNOFF PASS with 28 checks
+passed, and the release run S5 (``--release``) on the same build gave
+SIGNOFF PASS with the release bars and nothing open. The project's own checks
+passed on the same build: floorplan, scan shift through all chains, scan
+order, four-state reset, SLVT share, hand-off views, and equivalence of the
+synthesized and routed netlists with the RTL. The figures below are S4's,
+recorded in ``runs/signoff.csv`` under ``lucuma_hhd``.
+
+.. image:: images/layout.png
+   :width: 600
+   :alt: Routed layout: counter macros along the north edge, key-store pair in the south-east
+
+The routed layout of run S4, drawn by ``scripts/layout_picture.tcl``.
+
 Later commits change only documents and run records, so ``make signoff`` on a
 clean checkout of the release rebuilds the same layout and figures: runs S6
-and S7 did so at commit 4d045ad on another machine (run record r11).
+and S7 did so at commit 4d045ad on another machine (run record r11). The
+eight-level derivative's commits changed shared RTL and scripts without
+moving release 1.0's netlist or layout. Run S10, ``make signoff`` from a
+clean checkout of commit c5b9baf, rebuilt the same synthesized netlist and
+routed DEF byte for byte and gave SIGNOFF PASS with every recorded figure
+equal to S4's (run record r14).
+
+The outline is frozen with the RTL in the floorplan settings: a die of
+232.31 x 146.88 um and a core of 227.99 x 142.56 um (1.60:1).
 
 Contents
 --------
@@ -41,7 +61,11 @@ Digests per cycle, sustained       1                     1.0
 Digest to tracker update           at most 15 cycles     13 cycles
 Static IR drop, VDD / VSS          at most 3%            1.49% / 1.44%
 SLVT share                         at most 25%           3.0%
+Aspect ratio                       near 1.6:1            1.60:1
+Starting utilization               63%                   62.8%
+Signal layers                      M1 to M7              M2 to M7
 Synthesized cells                  about 84,000          82,096
+Macros                             20 at six levels      18 + 2
 Die                                frozen outline        232.31 x 146.88 um
 =================================  ====================  =======================
 

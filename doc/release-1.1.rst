@@ -7,11 +7,23 @@ and the 26 macros that the specification plans, 24 two-port 64x64 counter
 macros and two single-port 256x64 key-store macros. It is built from the same
 RTL as release 1.0, with the level count set to eight by its own design
 description, and has its own outline, sign-off configuration
-(``signoff/lucuma_hhd_levels8.toml``), build folder and run records. Its layout
-is built from commit c5b9baf. A whole sign-off run from a clean checkout of
-that commit (run S8) gave SIGNOFF PASS, and the release run S9 on the same
-build gave SIGNOFF PASS with the release bars and nothing open. The
-project's own checks passed on the same build.
+(``signoff/lucuma_hhd_levels8.toml``, with the specification's limits for
+eight levels), build folder (``build/levels8``, with
+``CONFIG=lucuma_hhd_levels8`` on every make target) and run records.
+
+Its layout is built from commit c5b9baf. Run S8, a whole run of the sign-off
+command from a clean checkout of that commit with an empty build folder
+(``make signoff CONFIG=lucuma_hhd_levels8``), gave SIGNOFF PASS with 28
+checks passed, and the release run S9 on the same build gave SIGNOFF PASS
+with the release bars and nothing open. The project's own checks passed on
+the same build. The figures below are S8's, recorded in ``runs/signoff.csv``
+under ``lucuma_hhd_levels8``.
+
+.. image:: images/layout_levels8.png
+   :width: 600
+   :alt: Routed layout of the eight-level derivative: twelve macro columns along the north edge
+
+The routed layout of run S8, drawn by ``scripts/layout_picture.tcl``.
 
 Release 1.0 stays as it was. Its synthesized netlist and routed layout are
 byte for byte those of its release commit, and run S10 rebuilt and signed it
@@ -23,8 +35,10 @@ What it adds
 - The level count is one define of the RTL package, set by each
   configuration's design description. The model and the testbenches follow it,
   and the testbench fails when the PARAMS register differs from the model.
-- The eight-level outline, frozen by the plan's rule, with its floorplan:
-  twelve macro columns in two tiers and counter channels of 25.56 um.
+- The eight-level outline, frozen by the plan's rule in the derivative's
+  floorplan settings (a die of 258.012 x 163.08 um and a core of
+  253.692 x 158.76 um), with its floorplan: twelve macro columns in two
+  tiers and counter channels of 25.56 um.
 - A hold repair allowance of 4 ps for the derivative, from its first
   sign-off reading (run record r12).
 - Landing checks for both configurations, in three lanes side by side
@@ -64,7 +78,9 @@ Digest to tracker update           at most 15 cycles     13 cycles
 Static IR drop, VDD / VSS          at most 3%            1.38% / 1.45%
 SLVT share                         at most 25%           3.2%
 Aspect ratio, utilization          1.6:1, 63%            1.60:1, 62.8%
+Signal layers                      M1 to M7              M2 to M7
 Synthesized cells                  at most 202,000       102,270
+Macros                             26                    24 + 2
 Die                                frozen outline        258.012 x 163.08 um
 =================================  ====================  =======================
 

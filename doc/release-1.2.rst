@@ -13,18 +13,29 @@ specification's limits for the grade, mode files, flow settings, build folder
 (``build/grade1500``, with ``CONFIG=lucuma_hhd_1500`` on every make target)
 and run records.
 
-Its layout is built from commit f86a7c9. Run S14, a whole sign-off run from a
-clean checkout of that commit with an empty build folder, gave "SIGNOFF PASS
-lucuma_hhd_1500: 28 passed", and the release run S15 on the same build gave
-"SIGNOFF PASS lucuma_hhd_1500: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults", with nothing of the sign-off command's open. The
-project's own checks passed on the same build but the view check, which finds
-one arc of the slow Liberty model 9.2 ps pessimistic (Known limits). That item
-stands open, so the release is not signed off by the project's own
-definition (run record r18). Releases 1.0, 1.0.1 and 1.1 rebuild their synthesized netlists and
-routed DEFs byte for byte from the same checkout (run record r18).
-Runs S16 and S17 repeated the sign-off and the release run from commit
-72f96b2, with the same verdicts, figures and hashes (run record r18).
+Its layout is built from commit f86a7c9. Run S14, ``make signoff
+CONFIG=lucuma_hhd_1500 SIGNOFF_ARGS=--record`` from a clean checkout of that
+commit with an empty build folder, gave "SIGNOFF PASS lucuma_hhd_1500: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults, record",
+and the release run S15 (``--release``) on the same build gave "SIGNOFF PASS
+lucuma_hhd_1500: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults", with the record check at 17 of 17 and nothing of the
+sign-off command's open. The project's own checks passed on the same build
+but the view check, which finds one arc of the slow Liberty model 9.2 ps
+pessimistic (Known limits, run record r17). That item stands open in
+``signoff/pending``, so the release is not signed off by the project's own
+definition (run record r18), and the chip team gets the hand-off set with
+the arc named in the integration notes. Releases 1.0, 1.0.1 and 1.1
+rebuild their synthesized netlists and routed DEFs byte for byte from the
+same checkout (run record r18). Runs S16 and S17 repeated the sign-off and
+the release run from commit 72f96b2, with the same verdicts, figures and
+hashes (run record r18).
+
+.. image:: images/layout_1500.png
+   :width: 600
+   :alt: Routed layout of the 1.5 GHz grade: release 1.0.1's macro band and pins
+
+The routed layout of run S14, drawn by ``scripts/layout_picture.tcl``.
 
 What changes
 ------------
@@ -54,19 +65,29 @@ interface specification applies unchanged, with the core clock at 1.5 GHz.
 Results
 -------
 
-=================================  ====================  =======================
-Target                             Specification         Release 1.2 (S14)
-=================================  ====================  =======================
-Core clock, setup at SS            666 ps                +27.4 ps slack
-Hold at SS and FF                  not negative          +4.5 ps slack at FF
-Scan shift, setup at SS            10 ns                 +110.8 ps slack
-Digests per cycle, sustained       1                     1.0
-Digest to tracker update           at most 15 cycles     13 cycles
-Static IR drop, VDD / VSS          at most 1.3%          0.76% / 0.77%
-SLVT share                         at most 25%           8.3%
-Workload power                     about 241.5 mW        237.7 mW
-Outline and pins                   release 1.0.1's       equal (LEF compared)
-=================================  ====================  =======================
+The figures are S14's, recorded in ``runs/signoff.csv`` under
+``lucuma_hhd_1500``, against release 1.0.1's from S11.
+
+================================  ==================  ==========================  ==================
+Target                            Specification       Release 1.2 (S14)           Release 1.0.1
+================================  ==================  ==========================  ==================
+Core clock, setup at SS           1.5 GHz (666 ps)    +27.4 ps slack              735 ps, +29.4 ps
+Hold, SS and FF                   not negative        +4.5 ps at FF               +4.7 ps
+Shift mode, 100 MHz               met                 setup +110.8 ps at SS       +118.6 ps
+Digests per cycle, sustained      1                   1.0                         1.0
+Digest to tracker update          at most 15 cycles   13 cycles                   13 cycles
+Static IR drop per rail           at most 1.3%        0.76% VDD, 0.77% VSS        1.49%, 1.44%
+SLVT share of instances           at most 25%         8.3%                        3.0%
+Workload power                    about 241.5 mW      237.7 mW                    218.8 mW
+Clock insertion, SS / FF          stated              280.2 / 169.0 ps            253.4 / 154.2 ps
+Outline and pins                  release 1.0.1's     equal (LEF compared)        232.31 x 146.88 um
+Synthesized cells                 about 84,000        82,899                      81,827
+================================  ==================  ==========================  ==================
+
+The insertion delay is the mean clock arrival at the registers. The chip is
+retimed at 1.5 GHz with the grade's views in any case, and the integration
+notes give what it must verify again, with the sum of the block's drop and
+the chip grid's (about 2.4% per rail at 237.7 mW).
 
 Contents
 --------

@@ -14,15 +14,23 @@ frozen table from release 1.3's routed DEF and the ECO's own goals, its make
 configuration, build folder (``build/eco2``, with ``CONFIG=lucuma_hhd_eco2``
 on every make target) and run records.
 
-Its layout is built from commit 026faf8. Run S20, a whole sign-off run from a
-clean checkout of that commit with an empty build folder, gave "SIGNOFF PASS
-lucuma_hhd_eco2: 29 passed; not applicable: antenna, rebuilt, levels,
-faults, record", with the frozen check at 10 of 10 and every project check
-passing on the same build. The release run S21 on that build gave
-"SIGNOFF PASS lucuma_hhd_eco2: 30 passed; not applicable: antenna, rebuilt,
-levels, faults", with the record check at 17 of 17. Nothing is open.
-Releases 1.0 to 1.2 rebuilt byte for byte
-in the same checkout (run record r21).
+Its layout is built from commit 026faf8. Run S20, ``make signoff
+CONFIG=lucuma_hhd_eco2 SIGNOFF_ARGS=--record`` from a clean checkout of that
+commit beside the specification's lock with an empty build folder, gave
+"SIGNOFF PASS lucuma_hhd_eco2: 29 passed; not applicable: antenna, rebuilt,
+levels, faults, record", with the frozen check at 10 of 10 and every
+project check passing on the same build. The release run S21 on that build
+gave "SIGNOFF PASS lucuma_hhd_eco2: 30 passed; not applicable: antenna,
+rebuilt, levels, faults", with the record check at 17 of 17. Nothing is
+open. Releases 1.0 to 1.2 rebuilt byte for byte in the same checkout (run
+record r21).
+
+.. image:: images/eco2_cells.png
+   :width: 300
+   :alt: The 13 spares that the ECO uses, in green, in the register unit
+
+The 13 spares that release 1.3.1 uses, in green, beside the register unit
+(yellow), from run S20's layout, drawn by ``scripts/eco_picture.tcl``.
 
 What changes
 ------------
@@ -50,20 +58,33 @@ spares are left for later fixes.
 Results
 -------
 
-=================================  ====================  =======================
-Target                             Specification         Release 1.3.1 (S20)
-=================================  ====================  =======================
-Core clock, setup at SS            666 ps                +34.2 ps slack
-Changed paths, setup at SS         met                   +66.6 ps (crossing bound)
-Hold at SS and FF                  not negative          +4.5 ps slack at FF
-Scan shift, setup at SS            10 ns                 +66.6 ps slack
-Static IR drop, VDD / VSS          at most 1.3%          0.82% / 0.79%
-Workload power                     at most 245 mW        236.5 mW
-Cells added, removed, moved        0                     0, 0, 0 (0 resized)
-Nets rerouted                      at most 36            36
-Base layers, M8, M9, pins          release 1.3's         0 changes
-Spares                             stated                13 used, 1,471 left
-=================================  ====================  =======================
+The figures are S20's, recorded in ``runs/signoff.csv`` under
+``lucuma_hhd_eco2``, against release 1.3's from S18.
+
+================================  ==================  ==========================  ==================
+Target                            Specification       Release 1.3.1 (S20)         Release 1.3 (S18)
+================================  ==================  ==========================  ==================
+Core clock, setup at SS           1.5 GHz (666 ps)    +34.2 ps slack              +34.2 ps
+Hold, SS and FF                   not negative        +4.5 ps at FF               +4.5 ps
+Shift mode, 100 MHz               met                 setup +66.6 ps at SS        +95.4 ps
+Changed paths, setup at SS        met                 +66.6 ps (crossing bound)   none
+Digests per cycle, sustained      1                   1.0                         1.0
+Digest to tracker update          at most 15 cycles   13 cycles                   13 cycles
+Static IR drop per rail           at most 1.3%        0.82% VDD, 0.79% VSS        0.82%, 0.79%
+SLVT share of instances           at most 25%         6.0%                        6.0%
+Workload power                    at most 245 mW      236.5 mW                    236.5 mW
+Clock insertion, SS / FF          within 10 ps        277.1 / 168.2 ps            277.1 / 168.2 ps
+Cells added, removed, resized     0                   0, 0, 0, 0                  none
+and moved
+Nets rerouted                     at most 36          36 (34 touched)             none
+Base layers, M8, M9, pins,        release 1.3's       0 changes in each of 10     none
+outline and clock tree                                frozen items
+Spares used and left              stated              13 used, 1,471 left         1,484 left
+================================  ==================  ==========================  ==================
+
+The worst changed path is the crossing from the held address to
+``read_hold[8]``, bound to one core period. In shift mode it limits the
+shift setup, which fell from +95.4 to +66.6 ps.
 
 Contents
 --------

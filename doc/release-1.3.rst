@@ -12,13 +12,27 @@ pins. It has its own sign-off configuration
 configuration, flow settings, build folder (``build/spares``, with
 ``CONFIG=lucuma_hhd_spares`` on every make target) and run records.
 
-Its layout is built from commit 026faf8. Run S18, a whole sign-off run from a
-clean checkout of that commit with an empty build folder, gave "SIGNOFF PASS
+Its layout is built from commit 026faf8. Run S18, ``make signoff
+CONFIG=lucuma_hhd_spares SIGNOFF_ARGS=--record`` from a clean checkout of
+that commit with an empty build folder, gave "SIGNOFF PASS
 lucuma_hhd_spares: 27 passed; not applicable: lock, frozen, antenna,
-rebuilt, levels, faults, record", and every project check passed on the same
-build. The release run S19 on the same build, beside the specification's lock, gave "SIGNOFF PASS lucuma_hhd_spares: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults", with the lock check at 2 of 2 and the record check at 17 of 17. Nothing is open. Releases 1.0, 1.0.1, 1.1 and 1.2 rebuilt their synthesized
-netlists, routed DEFs and release 1.0.1's LEF byte for byte in the same
-checkout (run record r21).
+rebuilt, levels, faults, record", and every project check passed on the
+same build, the view check among them. Its checkout stood apart from the
+specification's lock, so the lock check had nothing to compare. The release
+run S19 (``--release``) on the same build, beside the specification's lock,
+gave "SIGNOFF PASS lucuma_hhd_spares: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults", with the lock check at 2 of 2 and the
+record check at 17 of 17. Nothing is open. Releases 1.0, 1.0.1, 1.1 and 1.2
+rebuilt their synthesized netlists, routed DEFs and release 1.0.1's LEF
+byte for byte in the same checkout (``make check-releases``, run record
+r21).
+
+.. image:: images/layout_spares.png
+   :width: 600
+   :alt: Spare clusters, in green, on a 20 um grid around the macros; the register unit in yellow
+
+The spare cells of run S18's layout, drawn by ``scripts/eco_picture.tcl``
+(``make pictures``), with the register unit in yellow.
 
 What changes
 ------------
@@ -50,21 +64,26 @@ build. The interface specification applies unchanged.
 Results
 -------
 
-=================================  ====================  =======================
-Target                             Specification         Release 1.3 (S18)
-=================================  ====================  =======================
-Core clock, setup at SS            666 ps                +34.2 ps slack
-Hold at SS and FF                  not negative          +4.5 ps slack at FF
-Scan shift, setup at SS            10 ns                 +95.4 ps slack
-Digests per cycle, sustained       1                     1.0
-Digest to tracker update           at most 15 cycles     13 cycles
-Static IR drop, VDD / VSS          at most 1.3%          0.82% / 0.79%
-SLVT share                         at most 25%           6.0%
-Workload power                     at most 245 mW        236.5 mW
-Clock insertion, SS / FF           within 10 ps of 1.2   277.1 / 168.2 ps
-Outline and pins                   release 1.2's         equal (LEF compared)
-Spares                             about 2%              1,484 of 101,884 cells
-=================================  ====================  =======================
+The figures are S18's, recorded in ``runs/signoff.csv`` under
+``lucuma_hhd_spares``, against release 1.2's from S14.
+
+================================  ==================  ==========================  ==================
+Target                            Specification       Release 1.3 (S18)           Release 1.2 (S14)
+================================  ==================  ==========================  ==================
+Core clock, setup at SS           1.5 GHz (666 ps)    +34.2 ps slack              +27.4 ps
+Hold, SS and FF                   not negative        +4.5 ps at FF               +4.5 ps
+Shift mode, 100 MHz               met                 setup +95.4 ps at SS        +110.8 ps
+Digests per cycle, sustained      1                   1.0                         1.0
+Digest to tracker update          at most 15 cycles   13 cycles                   13 cycles
+Static IR drop per rail           at most 1.3%        0.82% VDD, 0.79% VSS        0.76%, 0.77%
+SLVT share of instances           at most 25%         6.0%                        8.3%
+Workload power                    at most 245 mW      236.5 mW                    237.7 mW
+Clock insertion, SS / FF          within 10 ps of     277.1 / 168.2 ps            280.2 / 169.0 ps
+                                  release 1.2
+Outline and pins                  release 1.2's       equal (LEF compared)        232.31 x 146.88 um
+Synthesized cells                 about 84,000        82,504                      82,899
+Placed cells, spares              about 2% spares     101,884, 1,484 spares       101,520, none
+================================  ==================  ==========================  ==================
 
 Contents
 --------

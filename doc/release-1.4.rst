@@ -21,9 +21,18 @@ that commit beside the specification's lock with an empty build folder, gave
 "SIGNOFF PASS lucuma_hhd_lowpower: 28 passed; not applicable: frozen,
 antenna, rebuilt, levels, faults, record", every project check passed on
 the same build, and releases 1.0 to 1.3.1 rebuilt byte for byte in it. The
-release run S23 on that build gave "SIGNOFF PASS lucuma_hhd_lowpower: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults", with the record check at 17 of 17. The figures are S22's,
-recorded under ``lucuma_hhd_lowpower``.
+release run S23 on that build gave "SIGNOFF PASS lucuma_hhd_lowpower: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults", with the
+record check at 17 of 17.
+
+.. image:: images/gates_lowpower.png
+   :width: 600
+   :alt: Memory clock gates in green beside the macro clock pins, spare clusters in yellow over the core and in the channels
+
+Release 1.4's 38 memory clock gates and their 20 buffers (green) beside the
+macro clock pins, and its 67 spare clusters (yellow), the channels between
+the counter macros included, from run S22's layout, drawn by
+``scripts/gates_picture.tcl``.
 
 What changes
 ------------
@@ -44,19 +53,57 @@ What changes
 Results
 -------
 
-=================================  ====================  ===========================
-Target                             Specification         Release 1.4 (S22)
-=================================  ====================  ===========================
-Core clock, setup at SS            666 ps                +18.4 ps slack
-Hold at SS and FF                  not negative          +3.1 ps slack at FF
-Scan shift, setup at SS            10 ns                 +122.1 ps slack
-Static IR drop, VDD / VSS          at most 1.3%          0.42% VDD, 0.42% VSS
-Workload power                     at most 135 mW        120.9 mW
-Power over the traffic             stated                170.5 mW, 113.6 pJ a digest
-Insertion delay, SS / FF           within 10 ps of 1.3   286.9 / 174.6 ps
-SLVT share                         at most 25%           4.5%
-Cells, spares among them           stated                103,483, 2,010
-=================================  ====================  ===========================
+The figures are S22's, recorded in ``runs/signoff.csv`` under
+``lucuma_hhd_lowpower``, against release 1.3.1's from S20.
+
+================================  ==================  ==========================  ===================
+Target                            Specification       Release 1.4 (S22)           Release 1.3.1 (S20)
+================================  ==================  ==========================  ===================
+Core clock, setup at SS           1.5 GHz (666 ps)    +18.4 ps slack              +34.2 ps
+Hold, SS and FF                   not negative        +3.1 ps at FF               +4.5 ps
+Shift mode, 100 MHz               met                 setup +122.1 ps at SS       +66.6 ps
+Digests per cycle, sustained      1                   1.0                         1.0
+Digest to tracker update          at most 15 cycles   13 cycles                   13 cycles
+Static IR drop per rail           at most 1.3%        0.42% VDD, 0.42% VSS        0.82%, 0.79%
+SLVT share of instances           at most 25%         4.5%                        6.0%
+Workload power                    at most 135 mW      120.9 mW                    236.5 mW
+Power over the traffic alone      stated              170.5 mW (P2)               248.3 mW (P1)
+Energy per digest, traffic        stated              113.6 pJ                    165.3 pJ
+Clock insertion, SS / FF          within 10 ps of     286.9 / 174.6 ps            277.1 / 168.2 ps
+                                  release 1.3
+Outline and pins                  release 1.3's       drop-in check passed        unchanged
+Cells, spares among them          stated              103,483, 2,010              101,884, 1,484
+================================  ==================  ==========================  ===================
+
+The sign-off's power groups on the workload run:
+
+=============================  ==================  ===================
+Group                          Release 1.4 (S22)   Release 1.3.1 (S20)
+=============================  ==================  ===================
+Macro, with the fixed 31 mW    71.0 mW             187.3 mW
+Clock                          14.2 mW             13.0 mW
+Sequential                     26.9 mW             26.9 mW
+Combinational                  8.8 mW              9.2 mW
+Leakage                        2.8 mW              2.8 mW
+Memory gates, of the clock     0.4 mW (R19)        none
+=============================  ==================  ===================
+
+The traffic figures are the sign-off's power check over the five epochs of
+traffic alone, from the first to the last digest of the same workload run
+(runs P1 and P2, run record r22). The chip's budget at full load should use
+them.
+
+Landing checks
+--------------
+
+The landing checks lay out release 1.4 at full size through detailed
+routing, in four lanes side by side, and its coverage and mutant checks
+have a lane of their own. From a clean checkout of commit 67b0ac3 with an
+empty home folder they passed 35 steps in 1,481 s (24.7 minutes, run C6 of
+run record r23), at most 20.6 GB in use. Against C5 (27.9 minutes,
+26.9 GB) two routed layouts, releases 1.3 and 1.3.1, left CI and one,
+release 1.4, came in. The longest lane is release 1.4's layout checks
+(1,219 s after its layout).
 
 Contents
 --------
