@@ -45,6 +45,7 @@ EQUIV_LAYOUT := $(if $(ECO),equiv-layout-pair,equiv-layout)
 
 checks: check-scan check-scan-fails check-scan-order-fails check-reset check-reset-fails \
 	check-targets check-targets-fails check-views check-views-fails equiv-synth $(EQUIV_LAYOUT) check-levels-fails \
+	check-clock-gate-edges check-clock-gate-edges-fails \
 	$(if $(ECO),equiv-release-differs) $(if $(REFERENCE_CONFIG),check-drop-in check-drop-in-fails) \
 	$(if $(ECO_BENCH_TESTS),check-bench-release-fails) $(if $(MEMORY_CLOCK_GATES),check-gates-fails check-power-gates-fails check-gate-activity \
 	check-gate-activity-fails check-gate-activity-valid-fails macro-clock-report) \
@@ -236,6 +237,39 @@ check-levels-fails: $(BENCH_FILES)
 	grep -E '^MISMATCH .*level count: PARAMS gives $(WRONG_LEVELS) levels, the model has [0-9]+$$' $(CHECKS_DIR)/levels_bad/bench.log
 	grep -E '^BENCH FAIL' $(CHECKS_DIR)/levels_bad/bench.log
 	echo "testbench failed on a top fixed at $(WRONG_LEVELS) levels, as it must"
+
+# Register clock gates
+# The sign-off's mutant check draws a register gate whose clock pin takes the
+# inverted clock, and it survives, because the registers behind it hold their
+# data for many cycles. A probe bound into every register gate fails on any
+# gated edge that does not come with the clock high, in the workload run and
+# the clear run, which write every register. It must fail on a copy of the
+# gate with its clock pin inverted.
+CLOCK_GATE_EDGES_DIR := $(CHECKS_DIR)/clock_gate_edges
+clock_gate_rtl = $(filter %/hhd_clock_gate.sv,$(RTL))
+
+.PHONY: check-clock-gate-edges check-clock-gate-edges-fails
+check-clock-gate-edges: $(BENCH_FILES) scripts/clock_gate_edges.sv
+	mkdir -p $(CLOCK_GATE_EDGES_DIR)
+	for run in workload clear; do \
+	    log=$(CLOCK_GATE_EDGES_DIR)/$$run.log; \
+	    timeout 300 $(SIM) $(BENCH_FILES) scripts/clock_gate_edges.sv +test=$$run > $$log 2>&1 \
+	        || { grep -m 5 -E '^(CLOCK GATE EDGES FAIL|MISMATCH|BENCH)' $$log; exit 1; }; \
+	    grep -qx 'BENCH PASS' $$log; \
+	    test "$$(grep -c '^CLOCK GATE EDGES .*every one on a rising clock' $$log)" -gt 0; \
+	    echo "$$run: $$(grep -c '^CLOCK GATE EDGES .*every one on a rising clock' $$log) register clock gates, every edge on a rising clock"; \
+	done
+
+check-clock-gate-edges-fails: $(BENCH_FILES) scripts/clock_gate_edges.sv
+	mkdir -p $(CLOCK_GATE_EDGES_DIR)/inverted
+	sed 's/\.CLK(clk)/.CLK(~clk)/' $(clock_gate_rtl) > $(CLOCK_GATE_EDGES_DIR)/inverted/hhd_clock_gate.sv
+	grep -q 'CLK(~clk)' $(CLOCK_GATE_EDGES_DIR)/inverted/hhd_clock_gate.sv
+	if timeout 300 $(SIM) $(filter-out $(clock_gate_rtl),$(BENCH_FILES)) $(CLOCK_GATE_EDGES_DIR)/inverted/hhd_clock_gate.sv \
+	        scripts/clock_gate_edges.sv +test=workload > $(CLOCK_GATE_EDGES_DIR)/inverted/workload.log 2>&1; then \
+	    echo "clock gate probe passed gates on the inverted clock"; exit 1; \
+	fi
+	grep -m 3 -E '^CLOCK GATE EDGES FAIL' $(CLOCK_GATE_EDGES_DIR)/inverted/workload.log
+	echo "clock gate probe failed on gates on the inverted clock, as it must"
 
 # Released testbench at this level count
 # The four-level derivative patches the testbench's clear run, which waits for
@@ -449,6 +483,18 @@ macro-clock-report: $(PNR_DIR)/6_final.odb scripts/macro_clock_report.tcl
 	        > $(MACRO_CLOCK_DIR)/$$corner.log 2>&1 || { tail -3 $(MACRO_CLOCK_DIR)/$$corner.log; exit 1; }; \
 	    grep -E '^(FAIL|macro_clock_report)' $(MACRO_CLOCK_DIR)/$$corner.log; \
 	done
+
+# Worst setup path of each class of launch and capture unit at SS, on the
+# router's extraction, for the run records
+SETUP_CLASS_DIR := $(CHECKS_DIR)/setup_classes
+
+.PHONY: setup-classes
+setup-classes: $(PNR_DIR)/6_final.odb scripts/setup_classes.tcl
+	mkdir -p $(SETUP_CLASS_DIR)
+	SETUP_CLASS_REPORT=$(SETUP_CLASS_DIR)/slow.txt IN_DB=$< SPEF=$(PNR_DIR)/6_final_slow.spef \
+	    $(PNR) scripts/setup_classes.tcl > $(SETUP_CLASS_DIR)/slow.log 2>&1 || { tail -3 $(SETUP_CLASS_DIR)/slow.log; exit 1; }
+	grep -E '^(FAIL|setup_classes)' $(SETUP_CLASS_DIR)/slow.log
+	head -6 $(SETUP_CLASS_DIR)/slow.txt
 
 # Power over the traffic alone
 # The workload run is about half register set-up and drain, so the traffic
