@@ -49,24 +49,24 @@ layout-checks: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/layout -j $(THREADS)
 
 # Landing checks
-# CI lays out the release being closed, 1.4, through detailed routing, and
+# CI lays out the release being closed, 1.5, through detailed routing, and
 # runs the function checks of every configuration on the RTL. Releases 1.0 to
-# 1.3.1 are signed off, and make signoff rebuilds their netlists and layouts
-# byte for byte, so their layouts leave CI. Releases 1.0 and 1.0.1 are still
-# routed here, because release 1.4 takes its pins from release 1.0.1's LEF.
-# Every step runs in one of four lanes, its output goes to its own log, and
-# the summary counts them.
+# 1.4 are signed off, and make signoff rebuilds their netlists and layouts
+# byte for byte, so their layouts leave CI. Release 1.5 places its own pins,
+# so no earlier release is routed here. Every step runs in one of five lanes,
+# its output goes to its own log, and the summary counts them.
 CI_CONFIGS := lucuma_hhd lucuma_hhd_levels8
+CI_LOWPOWER_CONFIG := lucuma_hhd_lowpower
 CI_FUNCTION_STEPS := function check-reset-rtl check-reset-fails check-levels-fails
 CI_FUNCTION_CHECKS_RELEASED := lock,design,bench
 CI_RELEASED_CONFIGS := lucuma_hhd_eco1 lucuma_hhd_1500 lucuma_hhd_spares lucuma_hhd_eco2
-CI_LOWPOWER_CONFIG := lucuma_hhd_lowpower
+CI_RELEASE_CONFIG := lucuma_hhd_levels4
 CI_ROUTE_STEPS := finish gds
 # Router, slack and constraint checks of the routed layout
 CI_LAYOUT_CHECKS := constrained,exceptions,sdc,macros,grid,routing,slack
-CI_LOWPOWER_STEPS := early check-floorplan check-floorplan-fails check-scan check-scan-fails check-reset-netlist \
+CI_RELEASE_STEPS := early check-floorplan check-floorplan-fails check-scan check-scan-fails check-reset-netlist \
 	check-targets check-targets-fails equiv-synth equiv-layout check-gates-fails check-gate-activity \
-	check-gate-activity-fails
+	check-gate-activity-fails check-gate-activity-valid-fails check-keystore-words check-keystore-words-fails
 CI_DIR := build/ci
 CI_LOG := $(CI_DIR)/summary.txt
 CI_THREADS ?= 4
@@ -86,29 +86,27 @@ ci_lane = for config in $(1); do \
 	    done; \
 	done
 
-.PHONY: ci-route-base ci-route-lowpower ci-lowpower-layout-lane ci-lowpower-lane ci-function-lane \
+.PHONY: ci-route-release ci-release-layout-lane ci-release-lane ci-function-lane ci-release-function-lane \
 	ci-lowpower-function-lane
 
-# Release 1.0's layout, release 1.0.1's ECO on it and its LEF
-ci-route-base:
-	$(call ci_lane,lucuma_hhd,finish)
-	$(call ci_lane,lucuma_hhd_eco1,finish views)
+ci-route-release:
+	$(call ci_lane,$(CI_RELEASE_CONFIG),$(CI_ROUTE_STEPS))
 
-ci-route-lowpower: ci-route-base
-	$(call ci_lane,$(CI_LOWPOWER_CONFIG),$(CI_ROUTE_STEPS))
+ci-release-layout-lane: ci-route-release
+	$(call ci_lane,$(CI_RELEASE_CONFIG),layout-checks,LAYOUT_CHECKS=$(CI_LAYOUT_CHECKS))
 
-ci-lowpower-layout-lane: ci-route-lowpower
-	$(call ci_lane,$(CI_LOWPOWER_CONFIG),layout-checks,LAYOUT_CHECKS=$(CI_LAYOUT_CHECKS))
+ci-release-lane: ci-route-release
+	$(call ci_lane,$(CI_RELEASE_CONFIG),$(CI_RELEASE_STEPS))
 
-ci-lowpower-lane: ci-route-lowpower
-	$(call ci_lane,$(CI_LOWPOWER_CONFIG),$(CI_LOWPOWER_STEPS))
-
-# Function checks on the RTL: the full set for releases 1.0 and 1.1 and for
-# release 1.4, and lock, design and bench for the ECOs and the grade's
+# Function checks on the RTL: the full set for releases 1.0, 1.1 and 1.4 and
+# for release 1.5, and lock, design and bench for the ECOs and the grade's
 # earlier configurations
 ci-function-lane:
 	$(call ci_lane,$(CI_CONFIGS),$(CI_FUNCTION_STEPS))
 	$(call ci_lane,$(CI_RELEASED_CONFIGS),function,FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS_RELEASED))
+
+ci-release-function-lane:
+	$(call ci_lane,$(CI_RELEASE_CONFIG),$(CI_FUNCTION_STEPS))
 
 ci-lowpower-function-lane:
 	$(call ci_lane,$(CI_LOWPOWER_CONFIG),$(CI_FUNCTION_STEPS))
@@ -117,12 +115,12 @@ ci:
 	mkdir -p "$$(readlink -m build)" $(CI_DIR)
 	: > $(CI_LOG)
 	start=$$(date +%s); \
-	for config in lucuma_hhd_eco1 lucuma_hhd_eco2 $(CI_LOWPOWER_CONFIG); do \
+	for config in lucuma_hhd_eco1 lucuma_hhd_eco2 $(CI_LOWPOWER_CONFIG) $(CI_RELEASE_CONFIG); do \
 	    $(MAKE) --no-print-directory CONFIG=$$config sources > $(CI_DIR)/sources-$$config.log 2>&1 \
 	        || { cat $(CI_DIR)/sources-$$config.log; exit 1; }; \
 	done; \
-	$(MAKE) --no-print-directory -j 4 ci-lowpower-layout-lane ci-lowpower-lane ci-function-lane \
-	    ci-lowpower-function-lane || true; \
+	$(MAKE) --no-print-directory -j 5 ci-release-layout-lane ci-release-lane ci-function-lane \
+	    ci-release-function-lane ci-lowpower-function-lane || true; \
 	echo "CI time $$(( $$(date +%s) - start )) s" | tee -a $(CI_LOG)
 	sort -k2,2 -s $(CI_LOG) | grep -E '^(PASS|FAIL)'
 	passed=$$(grep -c '^PASS' $(CI_LOG) || true); \
@@ -131,13 +129,14 @@ ci:
 	test "$$failed" -eq 0 -a "$$passed" -gt 0
 
 # Released builds
-# Releases 1.0 to 1.3.1 must rebuild their synthesized netlists, routed DEFs
-# and the LEFs of releases 1.0.1 and 1.3 with the hashes of their records
+# Releases 1.0 to 1.4 must rebuild their synthesized netlists, routed DEFs
+# and the LEFs of releases 1.0.1, 1.3 and 1.4 with the hashes of their records
 # (runs/released.sha256). Release 1.3.1's netlist is the resynthesis of its
 # patched RTL, which its layout does not read, so it is made on its own. The
 # list with one hash changed must fail.
 RELEASED_HASHES := runs/released.sha256
-RELEASED_CONFIGS := lucuma_hhd lucuma_hhd_eco1 lucuma_hhd_levels8 lucuma_hhd_1500 lucuma_hhd_spares lucuma_hhd_eco2
+RELEASED_CONFIGS := lucuma_hhd lucuma_hhd_eco1 lucuma_hhd_levels8 lucuma_hhd_1500 lucuma_hhd_spares lucuma_hhd_eco2 \
+	lucuma_hhd_lowpower
 
 .PHONY: check-releases
 check-releases:
@@ -146,6 +145,7 @@ check-releases:
 	    env -u PIN_REFERENCE_LEF $(MAKE) --no-print-directory CONFIG=$$config finish || exit 1; \
 	done
 	env -u PIN_REFERENCE_LEF $(MAKE) --no-print-directory CONFIG=lucuma_hhd_spares build/spares/views/lucuma_hhd.lef
+	env -u PIN_REFERENCE_LEF $(MAKE) --no-print-directory CONFIG=lucuma_hhd_lowpower build/lowpower/views/lucuma_hhd.lef
 	env -u PIN_REFERENCE_LEF $(MAKE) --no-print-directory CONFIG=lucuma_hhd_eco2 synth
 	sha256sum --check --strict $(RELEASED_HASHES)
 	mkdir -p build/checks
