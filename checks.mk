@@ -20,6 +20,10 @@ CLOCK_GATE_MODELS := $(CHECKS_DIR)/models/clock_gates.sv
 # A configuration has memory clock gates when its RTL adds the gate's wrapper.
 MEMORY_CLOCK_GATES := $(filter rtl/hhd_memory_clock_gate.sv,$(ADDED_RTL))
 
+# Level count of the configuration, from its design description. The
+# aggregate below reads it, so it is set before it.
+CONFIG_LEVELS := $(patsubst HHD_LEVELS=%,%,$(filter HHD_LEVELS=%,$(RTL_DEFINES)))
+
 $(CELL_MODELS): $(KIT_READY)
 	mkdir -p $(@D)
 	$(CELL_MODELS_FROM_LIBERTY) $(addprefix --lib ,$(CELL_LIBS)) -o $@ > $(@D)/models.log 2>&1
@@ -225,7 +229,6 @@ endif
 # The top's default is fixed at a count other than this configuration's: six
 # for the derivative, eight for release 1.0. The testbench must stop at its
 # PARAMS read after reset, naming both counts.
-CONFIG_LEVELS := $(patsubst HHD_LEVELS=%,%,$(filter HHD_LEVELS=%,$(RTL_DEFINES)))
 WRONG_LEVELS := $(if $(filter-out 6,$(CONFIG_LEVELS)),6,8)
 
 check-levels-fails: $(BENCH_FILES)
