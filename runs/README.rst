@@ -18,9 +18,12 @@ their sign-off, recorded under ``lucuma_hhd_spares`` and ``lucuma_hhd_eco2``.
 Runs R18 to R20 are layouts of release 1.4, with WNS and hold from the
 router and, where it ran, from the sign-off command's slack check, P1 and P2
 its power over the workload's traffic beside release 1.3.1's, and S22 and
-S23 its sign-off, recorded under ``lucuma_hhd_lowpower``.
+S23 its sign-off, recorded under ``lucuma_hhd_lowpower``. Runs R21 and R22
+are layouts of release 1.5, the four-level derivative, with WNS and hold from
+the sign-off command's checks run alone, P3 its power over the traffic, and
+S24 to S26 its sign-off, recorded under ``lucuma_hhd_levels4``.
 The landing-check runs are in the records of their releases (C1 to C3 in
-r18, C4 and C5 in r21, C6 in r23).
+r18, C4 and C5 in r21, C6 in r23, C7 in r25).
 
 .. list-table::
    :header-rows: 1
@@ -514,6 +517,66 @@ r18, C4 and C5 in r21, C6 in r23).
      - 0
      - 16,893
      - `r23_lowpower_signoff`_
+   * - R21
+     - 8b19e7f, release 1.5, first synthesis
+     - GDS, sign-off layout checks
+     - +45.9
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 12,943
+     - `r24_levels4_layout`_
+   * - R22
+     - c7f4720, port budgets on extracted wires
+     - GDS, own checks, sign-off layout checks
+     - +45.9
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 12,940
+     - `r24_levels4_layout`_
+   * - P3
+     - c7f4720, release 1.5, R22
+     - power over the traffic, 124.1 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `r24_levels4_layout`_
+   * - S24
+     - 4077051, release 1.5, clean checkout
+     - whole sign-off, PASS, recorded; key-store probe left out of the own checks
+     - +45.9
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 12,940
+     - `r25_levels4_signoff`_
+   * - S25
+     - f51fae0, release 1.5, clean checkout
+     - whole sign-off, PASS, recorded
+     - +45.9
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 12,940
+     - `r25_levels4_signoff`_
+   * - S26
+     - f51fae0, release 1.5, S25's build
+     - release sign-off, PASS
+     - +45.9
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 12,940
+     - `r25_levels4_signoff`_
 
 Record `r15_digest_hold`_ ran no layout. It timed the digest inputs of S8's and
 S10's builds at FF with both extractions and both reference registers, and
@@ -542,3 +605,5 @@ found why the layout reads their hold better than sign-off.
 .. _r21_spares_eco2_signoff: r21_spares_eco2_signoff.rst
 .. _r22_lowpower_layout: r22_lowpower_layout.rst
 .. _r23_lowpower_signoff: r23_lowpower_signoff.rst
+.. _r24_levels4_layout: r24_levels4_layout.rst
+.. _r25_levels4_signoff: r25_levels4_signoff.rst

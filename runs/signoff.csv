@@ -59,6 +59,21 @@ lucuma_hhd_eco2,setup_slack_ns,0.034219
 lucuma_hhd_eco2,synth_cells,82560
 lucuma_hhd_eco2,timed_endpoints,98144
 lucuma_hhd_eco2,wire_length_um,660802
+lucuma_hhd_levels4,bench_digests_per_cycle,1
+lucuma_hhd_levels4,bench_update_latency_cycles,13
+lucuma_hhd_levels4,cell_area_um2,12940.1
+lucuma_hhd_levels4,core_area_um2,24896.1
+lucuma_hhd_levels4,die_area_um2,26315.9
+lucuma_hhd_levels4,excepted_endpoints,3708
+lucuma_hhd_levels4,exceptions,8
+lucuma_hhd_levels4,hold_slack_ns,0.005107
+lucuma_hhd_levels4,max_delays_ns,0.666
+lucuma_hhd_levels4,period_ns,0.666
+lucuma_hhd_levels4,power_mw,81.6954
+lucuma_hhd_levels4,setup_slack_ns,0.04591
+lucuma_hhd_levels4,synth_cells,63151
+lucuma_hhd_levels4,timed_endpoints,75958
+lucuma_hhd_levels4,wire_length_um,450836
 lucuma_hhd_levels8,bench_digests_per_cycle,1
 lucuma_hhd_levels8,bench_update_latency_cycles,13
 lucuma_hhd_levels8,cell_area_um2,20282.7
