@@ -448,3 +448,71 @@ drop-in claim and the drop share gave no failing case.
      - sign-off power and goals checks (S22); ``make
        check-power-gates-fails``; ``make check-gate-activity`` for a gate
        held open; the traffic-window runs P1 and P2
+
+Release 1.5: the four-level derivative
+--------------------------------------
+
+The plan's section on the four-level derivative was read with the locked RTL
+and testbench, the flow settings and the run records of release 1.4. A
+digest, an export and the epoch floor were worked at four levels, as were
+the outline and band arithmetic, the room between the band and the key-store
+pair, the power estimate and its goal, the drop share and the cell ceiling.
+The outline, channel and pin arithmetic, the 516-cycle floor, the 129-beat
+export, the queue depths, the 26 gates and the 22 mW of fixed macro power
+gave no failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L4-1
+     - The plan gave the key-store address as {half, level, slot} in
+       1 + 2 + 4 bits, so that only the lower half of each macro is used.
+       The RTL keeps a 3-bit level field, so epoch 1 writes half 1 at words
+       0x80 to 0xBF, and a check of address bit 7 fails at the first insert
+       of epoch 1 while the words that are really unused go unwatched.
+     - high
+     - The used words are {half, 0, level[1:0], slot}, so address bit 6 is
+       never 1. The interface specification gives the words in use.
+     - ``make check-keystore-words`` on every bench run and
+       ``make check-keystore-words-fails`` on drain writes with bit 6 set
+   * - L4-2
+     - The power estimate took six-level activity. At four levels the
+       workload's epochs are 516 cycles, digests are valid in about 40% of
+       its cycles, the gated block draws about 81 mW, and gates enabled by
+       any valid digest add about 19 mW. A 100 mW goal would pass or fail
+       that fault on noise.
+     - high
+     - The goal is ``power_mw`` at most 90 mW, and the gate activity probe
+       also judges every macro clock edge against the macro's own enable
+       pin.
+     - sign-off power and goals checks (S25); ``make
+       check-power-gates-fails``; ``make check-gate-activity-valid-fails``
+   * - L4-3
+     - The band with its halo takes 58 um from the north edge and the
+       key-store pair reaches 55 um with its halo, so only 12 um of rows lie
+       between them on the east side, and with the channels left to the row
+       logic the rows below the band would carry about 80%.
+     - moderate
+     - The plan gives the 12 um, lets the row-2 transport and insert nets
+       cross over the key-store pair on M5 to M7, and opens the channels to
+       the estimator and part of the trackers.
+     - the floorplan check's utilization (63.5% at placement start), the
+       congestion of R22's global route (three edges over the adjusted
+       capacity, all with free tracks) and the unit picture
+   * - L4-4
+     - Minor: the drop comment called 245 mW a full-load figure; PARAMS bits
+       15:8 read 1 on new base layers; a level costs 10,087 cells, not 9,950;
+       a request for a cell ceiling under 110,000.
+     - low
+     - The comment says where 245 mW came from, and the integration notes
+       give both drops at the four-level traffic power. The interface
+       defines bits 15:8 as the register function's revision. The estimate
+       of 62,000 stands; the ceiling stays twice the estimate.
+     - the integration notes' drop table; the interface's PARAMS table; the
+       first synthesis (63,151 cells, R21)

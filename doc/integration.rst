@@ -676,6 +676,77 @@ The chip must verify these again with the new views:
   the scan order list names the 134 spare flops as outside every chain.
 
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's function at four levels in an outline of its
+own, 203.904 x 129.06 um (design plan, Release 1.5). It is a new block, not a
+drop-in for any earlier release: the die, the pin positions and the grid's
+M8 and M9 straps are its own, while the ports, their order along the edges,
+the register map and every rule at the ports are as in release 1.4.
+Software tells it apart by PARAMS, 0x0000_0104. Its hand-off set comes from
+``make handoff CONFIG=lucuma_hhd_levels4`` into ``build/levels4/handoff``.
+
+=========================================  =====================  =====================
+Item                                       Release 1.4 (S22)      Release 1.5 (S25)
+=========================================  =====================  =====================
+Die                                        232.31 x 146.88 um     203.904 x 129.06 um
+Setup at SS, hold at FF                    +18.4, +3.1 ps         +45.9, +5.1 ps
+Mean clock arrival at the registers, SS    286.9 ps               251.4 ps
+Mean clock arrival at the registers, FF    174.6 ps               150.6 ps
+Clock skew, port-register skew             47.4, 22.4 ps          43.1, 16.5 ps
+Workload power                             120.9 mW               81.7 mW
+Power over the traffic alone               170.5 mW (P2)          124.1 mW (P3)
+Energy per digest over the traffic         113.6 pJ               82.6 pJ
+Block drop at the workload, VDD / VSS      0.42% / 0.42%          0.28% / 0.30%
+=========================================  =====================  =====================
+
+The macro clock pins arrive before the flops that capture their read data,
+as in release 1.4. By the router's extraction of R22
+(``make macro-clock-report CONFIG=lucuma_hhd_levels4``), the 24 counter
+macro pins come 39.7 to 48.9 ps early at SS and 22.9 to 30.8 ps early at FF,
+and the two key-store pins 54.0 to 54.6 ps and 34.9 to 36.2 ps early. The
+read loop keeps +273.9 ps of setup at SS, against +224.0 ps in release 1.4,
+and the macro inputs' worst hold at FF is +14.1 ps, against +12.6 ps, both
+before sign-off's allowances.
+
+Drop at the traffic power
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's power budget should take the traffic figure, 124.1 mW at one
+digest a cycle (design review L4-4). At 0.7 V that is about 177 mA a rail.
+Through the family's chip grid of about 34 mOhm per rail it drops about
+6.0 mV, 0.86%. The block's own drop, 0.30% at the workload's 81.7 mW, scales
+to about 0.46% at the traffic power, so the two come to about 1.3% a rail of
+the 3%, against about 1.8% for release 1.4 at its traffic power.
+
+What a chip must verify
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A chip that takes the four-level block must check:
+
+- Chip timing with release 1.5's netlist, SPEF and Liberty views. The view
+  check compares the views with the block's own port timing within 2 ps.
+  The mode SDC in the hand-off set counts the port budgets from a register
+  chosen on extracted wires, within 2 ps of sign-off's choice.
+- Its clock tree against the block's insertion delay, 251.4 ps at SS and
+  150.6 ps at FF, which is shorter than release 1.4's because the tree
+  is smaller and has no root delay buffer.
+- Its power and grid budget with the traffic figure above. The macro power
+  is an estimate from typical-only views that charge a fixed energy per
+  edge.
+- Floorplan, DRC and LVS with the new LEF and GDS, and the supply straps on
+  M9 (18 VDD and 19 VSS), which lie where the new outline puts them.
+- Scan patterns for the new netlist. The 16 chains keep their ports and
+  clocks, the 15 core chains hold 1,215 or 1,216 flops and chain 15 the 81
+  ``cfg_clk`` flops, the 26 memory gates open in shift mode through
+  ``scan_en``, and the scan order list names the 106 spare flops as outside
+  every chain.
+- Software that reads PARAMS: 4 levels, an export of 64 entries in 129
+  beats, an epoch floor of 516 cycles, and key-store words 0x00 to 0x3F and
+  0x80 to 0xBF in use (interface specification).
+
+
 Stock-rule DRC markers
 ----------------------
 
@@ -685,26 +756,26 @@ blocks do not break. Markers of the rules that stock blocks also break are
 counted but not judged. ``scripts/drc_rules.py`` lists them by rule from the
 sign-off's drc output folders. Releases 1.0.1 and 1.2 share 68 of their sampled windows.
 
-===============  =============  ===========  ===========  ===========
-Rule             Release 1.0.1  Release 1.2  Release 1.3  Release 1.4
-===============  =============  ===========  ===========  ===========
-GATE.S.1         22             33           55           0
-GATE.ACTIVE.S.4  0              0            0            1
-LIG.LISD.S.7     102            102          266          936
-LIG.S.4-5        7,243          7,455        7,419        6,197
-M1.S.2           7,447          7,654        7,557        6,252
-M4.S.3           31             59           54           52
-M4.S.4           21             39           34           26
-M4.S.5           2,677          3,380        2,863        1,163
-M5.S.5           435            580          514          193
-V0.S.1           39             49           90           266
-V2.M3.AUX.2      4,361          8,888        8,912        8,757
-V4.M5.AUX.2      8,952          18,042       18,080       17,758
-V5.M6.AUX.2      9,558          13,382       11,729       8,781
-V6.M7.AUX.2      6,822          26,820       26,601       26,142
-V7.M8.AUX.2      35,058         70,372       69,893       68,762
-Total            82,768         156,855      154,067      145,286
-===============  =============  ===========  ===========  ===========
+===============  =============  ===========  ===========  ===========  ===========
+Rule             Release 1.0.1  Release 1.2  Release 1.3  Release 1.4  Release 1.5
+===============  =============  ===========  ===========  ===========  ===========
+GATE.S.1         22             33           55           0            11
+GATE.ACTIVE.S.4  0              0            0            1            0
+LIG.LISD.S.7     102            102          266          936          444
+LIG.S.4-5        7,243          7,455        7,419        6,197        4,903
+M1.S.2           7,447          7,654        7,557        6,252        4,925
+M4.S.3           31             59           54           52           38
+M4.S.4           21             39           34           26           14
+M4.S.5           2,677          3,380        2,863        1,163        894
+M5.S.5           435            580          514          193          112
+V0.S.1           39             49           90           266          132
+V2.M3.AUX.2      4,361          8,888        8,912        8,757        6,753
+V4.M5.AUX.2      8,952          18,042       18,080       17,758       13,467
+V5.M6.AUX.2      9,558          13,382       11,729       8,781        6,386
+V6.M7.AUX.2      6,822          26,820       26,601       26,142       19,576
+V7.M8.AUX.2      35,058         70,372       69,893       68,762       50,841
+Total            82,768         156,855      154,067      145,286      108,496
+===============  =============  ===========  ===========  ===========  ===========
 
 Most of the rise comes from release 1.2's denser grid below M8. The AUX.2
 rules mark each cut of the grid's via arrays, so they follow the strap
@@ -732,6 +803,14 @@ GATE.ACTIVE.S.4 marker appeared where GATE.S.1 went to none. We did not check
 which of its sampled windows are release 1.3's, so the cell rules
 (LIG.S.4-5, M1.S.2, M4.S.5) are compared only loosely. The column comes from ``scripts/drc_rules.py`` on S22's drc
 folder.
+
+Release 1.5 (S24, whose layout S25 repeated byte for byte) keeps the
+grade's grid on a smaller die, so every via rule
+fell with the area, and the cell rules with the cell count. Its 53 clusters
+bring 106 tie cells (LIG.LISD.S.7 444), and 11 GATE.S.1 markers appeared
+where release 1.4 had none. Its sampled windows lie on another outline, so
+the columns are comparable only in total. The column comes from
+``scripts/drc_rules.py`` on S24's drc folder.
 
 A chip DRC on the whole GDS shows the same rules over the whole die, several
 times the sampled counts. Stock ASAP7 blocks break them too, so they can be

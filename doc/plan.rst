@@ -2110,6 +2110,10 @@ Fixed macro power               31.0 mW           31.0                  31.0 mW
 Total                           236.5 mW          about 120             120.9 mW
 ==============================  ================  ====================  ================
 
+The memory gates' 0.4 mW summed every ICGx8DC of R19, register clock gates
+that repair had sized up among them. The 38 memory gates alone draw 0.28 mW
+in S22 (run record r24).
+
 The goal is ``power_mw`` at most 135 mW on that run, which leaves 15 mW for
 the estimate and still fails a wrong gate. Gates enabled by any valid digest
 instead of their bank leave the counter macros at about 71 mW and the block
@@ -2174,6 +2178,272 @@ gates enabled by the wrong, wider condition, which the probe cannot tell
 from the right one. The read data of an unread bank keep their last value
 and are masked by the bank select, as before. In shift mode ``scan_en``
 opens every gate, so the memories clock as in release 1.3.1.
+
+Release 1.5: the four-level derivative
+--------------------------------------
+
+Release 1.5 is release 1.4's function at four levels, for pipelines that need
+the heavy hitters of four levels only, in an outline of its own
+(``make CONFIG=lucuma_hhd_levels4``, build folder ``build/levels4``). Its
+sources are ``rtl/``, ``model/`` and ``tb/`` with the patches of both ECOs and
+of the memory-gate revision, built with ``HHD_LEVELS`` = 4, so PARAMS reads
+0x0000_0104, the reset epoch lengths are 2^18 cycles, the statistics clear
+works and every memory clock pin is gated by its own enable. A patch of its
+own, ``revisions/levels4/tb.patch``, changes one wait in the testbench's clear
+run and no RTL (see Hazards). The targets are the 1.5 GHz grade's, with a
+workload power goal of 90 mW.
+
+A row word holds four 32-bit counters in two lanes (lane 0 levels 0 and 1,
+lane 1 levels 2 and 3), each in two banks, so the three rows take
+3 x 2 x 2 = 12 counter macros. The key store keeps its two 256x64 macros,
+14 macros in all, with 26 memory clock gates. The key-store address stays
+{half, level[2:0], slot}, so at four levels half 0 uses words 0x00 to 0x3F and
+half 1 words 0x80 to 0xBF. Address bit 6 is never 1 (design review L4-1).
+
+Size
+~~~~
+
+The first synthesis (run R21) replaced the estimate that the level costs of
+releases 1.0 and 1.1 gave:
+
+=========================================  ==============  ===============
+Figure                                     Estimate        Synthesis, R21
+=========================================  ==============  ===============
+Cells, without the 14 macros               about 62,000    63,151
+Cell area                                  about 10,000    10,131.8 um2
+Flops                                      about 18,300    18,320
+Cell area with every flop at scan size     about 11,400    11,467 um2
+Clock gates                                                106
+=========================================  ==============  ===============
+
+The count is 1.9% over the estimate, and 63,151 is the planned size from here
+on. The clock gates are 26 memory gates, 9 on the export data registers and
+71 register gates. The cell ceiling stays at twice the estimate, 124,000.
+
+Outline of the four-level derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows release 1.0's rule (section Outline) from R21, and is
+frozen in the derivative's floorplan settings as a die of 203.904 x 129.06 um,
+26,315.9 um2, with a core from (2.16, 2.16) to (201.744, 126.9) um. The
+floorplan check holds every layout of the derivative to these figures.
+
+==================================================  ===================  ===================  ===================
+Quantity                                            Six levels (R3)      Eight levels (R12)   Four levels (R21)
+==================================================  ===================  ===================  ===================
+Synthesized cell area                               13,121.6 um2         16,207.8 um2         10,131.8 um2
+Cell area with every flop at scan size              14,845 um2           18,319 um2           11,467 um2
+Macro area (outlines)                               5,618 um2            7,022.4 um2          4,213.4 um2
+Core area at 63%                                    32,481 um2           40,224 um2           24,890 um2
+Core, width x height                                227.99 x 142.56 um   253.69 x 158.76 um   199.58 x 124.74 um
+Rows                                                528                  588                  462
+Utilization, aspect ratio                           63.0%, 1.60:1        62.9%, 1.60:1        63.0%, 1.60:1
+Die, with a 2.16 um margin on each side             232.31 x 146.88 um   258.01 x 163.08 um   203.90 x 129.06 um
+==================================================  ===================  ===================  ===================
+
+The macro area is 12 x 8.36 x 28.0 + 2 x 16.72 x 42.0 = 4,213.4 um2. The core
+width is sqrt(24,890 x 1.6) = 199.56 um, rounded up to 199.584 um (3,696
+sites), and the height is 24,890 / 199.584 = 124.71 um, rounded up to
+124.74 um. The die area, 26,315.9 um2, can join the limits as a bound on
+``die_area_um2``. With the spares, the tree and the repair buffers, the
+placed cells take 69% of the core (R22).
+
+Macro band and key store
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan stage finds the macros by name and places them from the data
+flow, as at six and eight levels. The counter macros stand flush with the
+north edge in two tiers, bank 1 above bank 0, from y = 70.80 to 126.88 um.
+Each row is one mirrored pair: lane 0 placed MY with its pins east, a channel,
+and lane 1 placed R0 with its pins west. Row 0 is west, row 1 in the centre
+and row 2 east, and neighbouring pairs abut back to back. Three pairs leave
+channels of (199.584 - 6 x 8.36) / 3 = 49.81 um, against the 18.4 um minimum,
+so a row's forwarding loop and bank multiplexer sit between two macros whose
+pins face one channel, as at six levels.
+
+The key-store pair stands at the east end of the export pins, FN at
+x = 148.86 um and N at x = 185.02 um with the 19.44 um channel between them,
+from y = 12.96 um (the 10.8 um export band above the core edge) to 54.96 um.
+With the 2 um halos, 11.84 um of rows remain between the pair and the band
+(design review L4-3). The row-2 transport nets and the insert events cross
+there or over the key-store pair on M5 to M7.
+
+The channel blockages of release 1.4 stay: 60% during global placement, then
+deleted. In the channels of 50 um the estimator and part of the trackers find
+room, and the unit picture of R22 shows the estimator under row 1 (centroid
+at x = 100 um, y = 110 um), the four trackers beneath it, the hash and input
+west above the digest pins, and the export below the key store. Global
+routing of R22 ends with three gcell edges over their adjusted capacity, all
+with free tracks, between row 1 and row 2 at y = 107 to 115 um, and detailed
+routing with no violation.
+
+Pins
+~~~~
+
+The pins follow release 1.0's rule (section Pins) on the smaller edges:
+
+=====================  ============  ==================  ==================
+Pins                   Six levels    Eight levels (R12)  Four levels (R22)
+=====================  ============  ==================  ==================
+Digest, apart          1.05 um       1.17 um             0.91 um
+Export, apart          0.85 um       0.94 um             0.74 um
+West, apart            0.71 um       0.85 um             0.55 um
+``clk``, y             about 60 um   about 71 um         47.3 um
+=====================  ============  ==================  ==================
+
+The south edge shrinks from 228 to 199.6 um of core for the same 235 digest
+and export pins, and the west pins share the 62.6 um below the band.
+
+Grid, clock and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The power grid is the grade's (section Power grid at 1.3%), on the new
+outline: M5 and M6 straps every 2.7 um in the core, M7 every 5.4 um and
+every 2.16 um over the counter macros, and M8 and M9 as the supply pins
+(18 VDD and 19 VSS shapes on M9).
+
+One tree runs from the ``clk`` pin on the west edge to the 18,320 flops and
+the 26 gated macro clock pins. Each macro's gates hang on their own BUFx12f
+one level above the capture flops' leaf parent, as in release 1.4, and the
+tree stage stops unless every macro clock pin is driven by its own gate.
+Release 1.3's root delay buffer is left out, because the derivative has no
+socket whose insertion delay it must match.
+
+The 16 scan chains stay, because the ports are fixed. The 15 core chains
+carry 1,215 or 1,216 flops each, and chain 15 holds the ``cfg_clk`` flops.
+
+Spares
+~~~~~~
+
+The spare clusters are release 1.4's, 30 cells on the 20 um grid with the
+channels included. Of the 60 grid points, 53 have a cluster. The other seven
+lie on macros: two in each of the band columns where two pairs abut back
+to back, and three on the key-store macros. That gives 1,590 spares, 106 of them BUFx4 and
+106 spare flops, outside every chain, 2.0% of the routed layout's cells.
+
+Power
+~~~~~
+
+The workload run's epochs are the floor, 516 cycles at four levels, so the
+traffic is a smaller part of the run than at six levels (design review L4-2).
+The sign-off's activities of R22 give the duties:
+
+============================  =============  ============
+Signal, high in               Release 1.4    Release 1.5
+============================  =============  ============
+``digest_valid``              49.2%          39.6%
+A bank's read enable          23.8%          19.4%
+A bank's write enable         23.8%          19.4%
+The key store's enable        17.4%          15.3%
+============================  =============  ============
+
+The budget follows, with the sign-off's power check of R22:
+
+==============================  ================  =========================  ==============
+Group                           Release 1.4, S22  Release 1.5, plan          Release 1.5, R22
+==============================  ================  =========================  ==============
+Counter macros                  38.3 mW (18)      12 x 2.13 x 0.20 / 0.246   20.9 mW (12)
+Key-store macros                1.7 mW            about 1.4                  1.5 mW
+Memory gates                    0.3 mW (38)       under 1                    0.2 mW (26)
+Other standard cells            49.7 mW           about 36.6                 37.1 mW
+Fixed macro power               31.0 mW           12 x 1.5 + 2 x 2.0 = 22    22.0 mW
+Total                           120.9 mW          about 81                   81.7 mW
+==============================  ================  =========================  ==============
+
+The goal is ``power_mw`` at most 90 mW, midway between the estimate and the
+fault below. Counter gates enabled by any valid digest of the row would add
+12 x 8.1 mW x (0.40 - 0.20), about 19 mW. ``make check-power-gates-fails``
+moves the 24 routed counter gates' enables to the rows' valid flags and must
+exceed the goal, and the gate activity probe judges every macro clock edge
+against the macro's own enable pin, so such a gate also fails a simulation
+(``make check-gate-activity-valid-fails``).
+
+Port hold
+~~~~~~~~~
+
+Release 1.4 carried a 5 ps hold allowance on the registers behind input
+ports, because sign-off read those paths 5.6 ps below the router. The cause
+is the register that the port budgets count from. The constraints give each
+port budget a reference register near the mean clock arrival, and the route
+and finish stages chose it when they read the constraints, before the clock
+nets had wires. On release 1.4's routed tree that register arrives 14 ps
+late at FF, against the register that sign-off picks on its extraction
+(run record r24). On the input-port paths the router read hold 12.4 to
+14.3 ps better than sign-off, of which 13.8 ps is the reference and -0.2 to
++1.6 ps the extraction. The repair stopped at the router's margin and the
+allowance, so sign-off's +3.1 ps in S22 was not held by the flow.
+
+The derivative's route stage therefore extracts the routed wires and reads
+the constraints again before the repair, and the finish stage does the same
+before it writes ``6_final.sdc``. The router then reads the port paths within
+about 2 ps of sign-off, as elsewhere, and the port allowance is dropped.
+Released layouts keep their own flow.
+
+Timing
+~~~~~~
+
+The grade's targets hold: setup at SS, hold at SS and FF in both modes, with
+5% OCV and the uncertainties. The worst setup path of each class of launch
+and capture unit, by the router's extraction at SS (``make setup-classes``),
+is limited by logic depth inside the pipeline and by the port budget at
+``export_ready``:
+
+==========================================  ===================  ===================  =====================================
+Class (launch to capture)                   Release 1.4, S22     Release 1.5, R22     What limits it
+==========================================  ===================  ===================  =====================================
+Row to estimator (stage 7 to 8)             +14.9 ps (1st)       +39.6 ps (1st)       13 to 14 cells, 490 ps, of the first
+                                                                                      carry-save sum of each half
+``export_ready`` to the export clock gates  +17.7 ps (2nd)       +63.4 ps             the 370 ps port budget, and the gate
+                                                                                      clocked one buffer above the flops
+Tracker to tracker                          +21.6 ps (3rd)       +43.1 ps (3rd)       12 to 13 cells, 455 to 500 ps, of the
+                                                                                      entry compare and replacement loop
+``export_ready`` to the ingress             +29.9 ps (4th)       +41.6 ps (2nd)       the 370 ps port budget
+Estimator to estimator (stage 8 to 9)       +35.6 ps (5th)       +53.8 ps (5th)       11 to 13 cells of the second sum
+Estimator to tracker (stage 9 to 10)        +38.8 ps             +45.2 ps (4th)       16 cells, and the tracker's clock
+                                                                                      28.6 ps early in R22
+==========================================  ===================  ===================  =====================================
+
+The logic of each class is about as deep as in release 1.4. The row to
+estimator path, for example, has 490 ps of cells in both, and the smaller
+block gains on its clock and wires: the capture clock comes 0.8 ps before the
+launch clock instead of 14.2 ps, and the wires take 3.7 ps instead of
+10.3 ps. The path into the export clock gates, second in release 1.4, has
++63.4 ps here; we did not trace why it gained more than the other port
+paths. The sign-off's slack check
+of R22 reads setup +45.9 ps at SS (row 2 to the estimator), hold +5.1 ps at
+FF (``cfg_addr`` into the register port) and +15.1 ps at SS, and shift-mode
+setup +107.5 ps.
+
+The mean clock arrival at the registers is 251.4 ps at SS and 150.6 ps at FF,
+against release 1.4's 286.9 and 174.6 ps, because the tree is smaller and has
+no root delay buffer. The clock skew is 43.1 ps and the port-register skew
+16.5 ps, against 47.4 and 22.4 ps in release 1.4. Each macro pin's arrival
+against its capture flops is given in the integration notes
+(``make macro-clock-report``).
+
+Hazards
+~~~~~~~
+
+The testbench, the model and the sign-off's bench run at four levels from the
+one define. The level-count check must fail on a top fixed at six levels,
+and does (``make check-levels-fails``). The testbench's clear run waits for
+400 cycles left in an epoch before it sets up a clear around the epoch end.
+At four levels the export leaves at most about 360 of the 516-cycle floor, so
+the released testbench hangs in that run until its watchdog stops it. The
+derivative's patch makes the wait two thirds of the floor at four levels
+(344 cycles) and keeps 400 at six and eight, so the released configurations
+see no change. The released testbench's clear run at four levels stays a
+listed miss (``make bench-released-clear``).
+
+The key store's unused words are never read or written, which the testbench
+sees only if it looks. A probe bound into both key-store macros
+(``make check-keystore-words``) fails on any access with address bit 6 set
+in any bench run, and on a copy of the key store that drains its queues into
+those words.
+
+PARAMS bits 15:8 read 1 in releases 1.4 and 1.5 although their base layers
+are new, because they give the register function's revision, which 1.3.1,
+1.4 and 1.5 share. The interface specification says so.
 
 Verification
 ------------
@@ -2252,6 +2522,16 @@ Weaknesses
   the sign-off's benches, fails on it. A gate enabled by a wrong but wider
   condition is caught only through power, by the goal and the hand-made
   fault with the gates on the rows' valid flags.
+- Release 1.5: the released testbench's clear run cannot run at four
+  levels. It waits for 400 cycles left in an epoch, and the export leaves at
+  most about 360 of the 516-cycle floor, so it hangs until its watchdog
+  (``make bench-released-clear``). The derivative's testbench patch shortens
+  that wait at four levels only, and every run then passes.
+- The three surviving mutants of release 1.0 survive at four levels too. The
+  first, a register gate on the inverted clock, is caught outside the
+  sign-off's benches by a probe bound into every register clock gate
+  (``make check-clock-gate-edges``), which fails on gates whose clock pin
+  takes the inverted clock. The other two remain as described above.
 - Release 1.0.1: the sign-off mutant draw put no mutant into the clear
   logic. The run ``clear`` was seen to fail on three faults made by hand
   instead (no clear, a clear that wins over its cycle's event, a clear of

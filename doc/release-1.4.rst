@@ -85,8 +85,13 @@ Clock                          14.2 mW             13.0 mW
 Sequential                     26.9 mW             26.9 mW
 Combinational                  8.8 mW              9.2 mW
 Leakage                        2.8 mW              2.8 mW
-Memory gates, of the clock     0.4 mW (R19)        none
+Memory gates, of the clock     0.28 mW (S22)       none
 =============================  ==================  ===================
+
+The memory gates' figure counts the 38 gates by name in S22's instance
+power (run record r24). Record r22 gave 0.4 mW for R19, which summed every
+ICGx8DC of the layout, register clock gates that repair had sized up among
+them.
 
 The traffic figures are the sign-off's power check over the five epochs of
 traffic alone, from the first to the last digest of the same workload run
