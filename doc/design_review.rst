@@ -198,7 +198,8 @@ others the findings of that reading.
      - ``clear`` (each statistic with its event one cycle before, at and
        after its count cycle)
    * - H2
-     - A clear arrives during a core reset, or is pending when it starts.
+     - A clear arrives during a core reset, or before it and is not yet
+       performed when the reset acts.
      - medium
      - The core reset only holds off service, so the clear is performed once
        after the reset, on statistics that are already zero.

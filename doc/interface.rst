@@ -69,7 +69,8 @@ edge of ``clk``, the core is out of reset and the enable bit is set. There is
 no backpressure, so the pipeline may send one digest in every cycle forever.
 A digest offered while the core is in reset or while the enable bit is clear is
 ignored and not counted. We number the cycles at the pins: a digest is *at the
-pins* in the cycle in which ``digest_valid`` is high.
+pins* in the cycle in which ``digest_valid`` is high. A CONTROL write performed
+in core cycle ``w`` governs the digests at the pins from cycle ``w + 1`` on.
 
 Algorithm
 ---------
@@ -326,9 +327,15 @@ core performs the write in cycle ``w``. The whole staging copy, epoch length
 and all seeds, becomes active at the first epoch start in cycle ``w + 4`` or
 later, and the pending bit then clears. Before epoch 0 has started, the copy
 becomes active in cycle ``w + 4`` itself, unless epoch 0 starts before that,
-in which case it waits for the start of epoch 1. While a commit is pending, writes to
-EPOCH_LENGTH and SEED are ignored, so an epoch never runs on a mix of two
-seed sets. The host polls COMMIT until it reads 0 before writing the next set.
+in which case it waits for the start of epoch 1. While a commit is pending,
+writes to EPOCH_LENGTH and SEED are ignored, so an epoch never runs on a mix
+of two seed sets. A COMMIT write while a commit is pending is ignored. The host
+polls COMMIT until it reads 0 before writing the next set.
+
+The digest at the pins in the activation cycle is the first on the new copy.
+An access performed in the activation cycle still sees the commit pending:
+COMMIT reads 1, EPOCH_ACTIVE the old length, and a staging or COMMIT write is
+ignored.
 
 The statistics are 32-bit counters that wrap, cleared by the core reset. A
 read returns the value at the cycle in which the core performs the read.
@@ -384,19 +391,19 @@ The register port's timing decides the cycle ``w``. In simulation, where the
 synchronizers take no extra cycle, the core performs an access in the core
 cycle that ends at the third rising edge of ``clk`` after the rising edge of
 ``cfg_clk`` at which ``cfg_req`` is first sampled high. A ``clk`` edge at the
-same instant as that ``cfg_clk`` edge does not count. In silicon the
+same instant as that ``cfg_clk`` edge does not count. Resets gives the
+first sampling edge and the first access cycle after a reset. In silicon the
 synchronizer can add one core cycle, so the host sees a clear as taking
 effect at some cycle between raising ``cfg_req`` and seeing ``cfg_ack``.
 
-A clear is one register access and follows every rule above. A clear that
-arrives during a core reset, or is pending when it starts, is performed once
-after the core reset ends, on statistics that the core reset has already
-set to zero. No digest can be taken before the host writes CONTROL, so the
-statistic still reads zero. A clear cut by a configuration reset may or may
-not have been performed. If it was, it acted in one core cycle as above, and
-the statistic holds the events counted from that cycle on. If it was not, the
-statistic is unchanged. A statistic is never partly cleared. The host
-repeats the clear after the reset.
+A clear is one register access and follows every rule above and in Resets. A
+clear that the core performs after a core reset finds statistics that the
+reset has already set to zero. No digest can be taken before the host writes
+CONTROL, so the statistic still reads zero. A clear cut by a configuration
+reset may or may not have been performed. If it was, it acted in one core
+cycle as above, and the statistic holds the events counted from that cycle on.
+If it was not, the statistic is unchanged. A statistic is never partly
+cleared. The host repeats the clear after the reset.
 
 Latency
 -------
@@ -415,28 +422,38 @@ clock to run. A reset held for at least four cycles of both clocks is always
 sufficient.
 
 While the core reset is active, no digest is taken, ``export_valid`` is low and
-no register request is acknowledged. The core reset clears the sketch,
+no register request is performed. The core reset clears the sketch,
 the trackers, the queues, the lost marks, the export, the statistics, the
 control register, the staging and active copies of the seeds and epoch
-length, and the epoch count. A register request that is pending when the core
-reset starts, or that arrives during it, is performed exactly once after the
-core reset ends, and acknowledged then.
+length, and the epoch count. A register request that the core has not yet
+performed when the core reset acts, or that arrives during it, is performed
+exactly once after the core reset ends, and acknowledged then. A request that
+the core performed before the reset acted is not performed again. Its
+acknowledge can rise during the reset, a read so caught returns the value of
+its access cycle, and the reset clears a write's effect.
 
 While the configuration reset is active, ``cfg_ack`` and ``cfg_rdata`` are low and
 no request is taken. The configuration reset clears only the register port's
 handshake, in both domains. It does not stop digests, the export or the
 statistics, and it leaves all register contents as they are. A request that
 is cut by a configuration reset may or may not have been performed. The host
-repeats it after the reset.
+repeats it after the reset. A ``cfg_req`` that is still high when the
+configuration reset ends is a new request. It is performed and acknowledged
+once after the reset, whether or not it was performed before.
 
-A request that the host raises in the first cycle after either reset ends is
-performed normally. A read of EPOCH_LENGTH or EPOCH_ACTIVE so raised after a
-core reset returns the reset length of the table above, and after a
-configuration reset alone the value that the register held before it. A read
-of PARAMS returns the same value after either reset, and so does a request
-that was pending when the core reset ended. A digest at the pins in the first cycle after the core
-reset ends is taken if the enable bit is set, which it cannot be after a core
-reset, so the first digest is taken after the host has written CONTROL.
+Cycles after a reset count from the rising edge of its pin. A request that the
+host raises in the first cycle after either reset ends is performed normally.
+A request raised before the reset has ended inside waits for it: ``cfg_req``
+is first sampled at the third rising edge of ``cfg_clk`` after ``cfg_rst_n``
+rises, and the core performs no access in a cycle that ends before the third
+rising edge of ``clk`` after ``rst_n`` rises. A read of EPOCH_LENGTH or
+EPOCH_ACTIVE so raised after a core reset returns the reset length of the
+table above, and after a configuration reset alone the value that the register
+held before it. A read of PARAMS returns the same value after either reset,
+and so does a request that was pending when the core reset ended. A digest at
+the pins in the first cycle after the core reset ends is taken if the enable
+bit is set, which it cannot be after a core reset, so the first digest is
+taken after the host has written CONTROL.
 
 Where requests meet
 -------------------
@@ -451,12 +468,14 @@ Two writes to one key-store address                    stored in queue order; th
 Queued writes and the export on the key-store port     export gets every fourth cycle of its run; writes the rest
 Digest in the last cycle of an epoch                   counts in that epoch and is exported with it
 Register write during traffic                          staging only; takes effect at an epoch start after commit
+COMMIT write while a commit is pending                 ignored
 Register read during traffic                           statistics as at the cycle of the core's access
-Register request during a core reset                   performed once after the reset ends
+Register request during a core reset                   performed once after the reset; if already performed, only acknowledged
 Register request cut by a configuration reset          may or may not be performed; host repeats it
+Request still high when a configuration reset ends     a new request, performed and acknowledged once
 Epoch end while an export is in progress               overrun: not exported, counted, same half reused
 Clear of a statistic and its event in one cycle        (not 1.0, 1.1) the event is kept and starts the new count
-Clear of a statistic during a core reset               (not 1.0, 1.1) performed once after the reset; reads zero
+Clear of a statistic during a core reset               (not 1.0, 1.1) as any register request; reads zero
 Clear of a statistic cut by a configuration reset      (not 1.0, 1.1) either cleared in one cycle or unchanged
 =====================================================  ==================================================
 
